@@ -1,0 +1,55 @@
+module rsu_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             in_fire;
+  logic             main_free;
+
+  // ready is the flop itself, so the sender sees a registered ready
+  assign in_ready  = !skid_valid;
+  assign in_fire   = in_valid && !skid_valid;
+  assign main_free = !main_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (main_free) begin
+      main_valid <= skid_valid || in_fire;
+      skid_valid <= 1'b0;
+    end else if (in_fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free && skid_valid) begin
+      main_data <= skid_data;
+    end else if (main_free && in_fire) begin
+      main_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_free && in_fire) begin
+      skid_data <= in_data;
+    end
+  end
+
+  assign out_valid = main_valid;
+  assign out_data  = main_data;
+
+endmodule
