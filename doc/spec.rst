@@ -1,0 +1,808 @@
+Moorland-RSU specification
+==========================
+
+Moorland-RSU reassembles fragmented ESP datagrams for a 200G security NIC and
+stages them for the decrypt engine. Fragments arrive from the receive parser on
+one 256-bit AXI4-Stream port. They are spread over eight identical slices by a
+hash of the tunnel index and the identification, and each slice stores up to
+eight datagrams in SRAM until their fragments cover them. Complete datagrams
+leave on a second 256-bit AXI4-Stream port towards the decrypt engine.
+Datagrams that cannot be reassembled on chip leave on the same port, flagged
+for the slow path.
+
+The design is built in ASAP7 for a core clock of 1.06 GHz (0.943 ns). The
+slice ``rsu_slice`` is hardened once and placed eight times (``u_slice0`` to
+``u_slice7``). The top level ``rsu_top`` holds the dispatch and drain spine
+and the register block. Ports, packet formats and registers are given in the
+interface specification. Figures marked as estimates rest on placement
+estimates or on the abstract SRAM model of the platform, not on a routed
+layout.
+
+
+Function and data flow
+----------------------
+
+Dispatch
+~~~~~~~~
+
+Ingress beats are registered at the west edge of the die. On the first beat
+of a fragment the top computes the slice index from the 48-bit key
+``{in_tunnel, in_ident}`` (``in_tunnel`` in the upper bits) and holds it until
+the beat with ``in_tlast``::
+
+   slice = key[2:0] ^ key[5:3] ^ key[8:6] ^ ... ^ key[47:45]
+
+Beats travel east through four dispatch column stages. Column stage ``c``
+(``c`` = 0 at the west) registers the beat and offers it to slice ``2c`` in the
+north row and slice ``2c+1`` in the south row. The ingress stream is kept in
+order, so a slice that cannot take a beat stalls the whole ingress.
+
+Contexts and the range check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has eight contexts. Each holds a key, the total length once a fragment
+with ``more`` clear has been stored, a state, an 8-bit age, an in-flight count
+and ``RANGES`` recorded ranges. A range is a half-open interval of units, where
+a unit is 8 bytes. The states seen from outside are free, open, slow and
+draining. A context that has been dropped, or whose flush is still being read,
+is held in an internal state until it can be freed.
+
+The first beat of a fragment is matched against the keys of all open and slow
+contexts at once. On a miss the lowest-numbered context that is free and has
+an in-flight count of zero is allocated, and the allocation is visible to the
+key match of the next cycle. The in-flight count of a context rises when a key
+match selects the context, by a match or by an allocation, and falls when that
+fragment's last beat passes the range update, whether the fragment was stored
+or forwarded. A context is reallocated only at a count of
+zero.
+
+A fragment covers the units ``[offset, offset + ceil(bytes / 8))``. At its last
+beat this range is compared with all recorded ranges of the context at once.
+A range that touches a recorded range at one end is merged with it. A range
+that fills the gap between two recorded ranges merges all three into one entry
+and frees the other entry. The rules below are applied in the order given, and
+the first that holds decides the outcome and its single event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 34 16
+
+   * - order
+     - condition at the range update
+     - outcome
+     - event
+   * - 1
+     - the fragment's context was dropped while the fragment was in flight
+     - the fragment is dropped
+     - invalid
+   * - 2
+     - a length consistency rule fails (below)
+     - the datagram is dropped
+     - invalid
+   * - 3
+     - the range shares a unit with a recorded range
+     - the datagram is dropped
+     - overlap
+   * - 4
+     - the range touches no recorded range and all ``RANGES`` entries are used
+     - the context turns slow
+     - slow
+   * - 5
+     - the total is known and one range covers ``[0, ceil(total / 8))``
+     - the context turns draining and a drain job is queued
+     - done
+
+A dropped context is freed as soon as its in-flight count is zero. Key match
+no longer sees it, so a later fragment with the same key starts a new
+datagram. An exact repeat of a fragment of an open datagram overlaps, and
+drops the whole datagram.
+
+The key match, the allocation and the range update form a read-modify-write
+loop over cycles 1 to 4. The result of cycle 4 (ranges, total length and state)
+is forwarded into cycles 2 and 3 when the context index matches, so fragments
+of one or two beats that follow each other closely give the same result as if
+they had been apart.
+
+Length consistency
+~~~~~~~~~~~~~~~~~~
+
+A datagram is dropped at the range update, and counted as invalid, in each of
+these cases:
+
+* a fragment with ``more`` set has a length that is not a multiple of 8 bytes,
+* a second fragment with ``more`` clear gives a total different from the one
+  recorded,
+* a range ends beyond ``ceil(total / 8)``. This is checked against all
+  recorded ranges when the total first becomes known, and against the new range
+  of each later fragment.
+
+A second fragment with ``more`` clear and the same total always overlaps the
+first, and is handled by the overlap rule.
+
+Duplicates
+~~~~~~~~~~
+
+A fragment whose key matches a draining context is a copy of a datagram that
+has already completed. It is dropped alone, nothing is written, and the
+duplicate event pulses once for the fragment. The draining datagram is not
+affected. A copy that arrives after the drain has released the context finds no
+match, starts a new datagram and will normally leave through aging on the slow
+path.
+
+Buffer and memory map
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has sixteen ``fakeram_256x64`` macros (256 words of 64 bits) behind
+the wrapper ``rsu_sram``, arranged as four lanes of 8 bytes by four rows. A
+context owns 4 KB, which is 512 units. Unit ``u`` (0 to 511) of context ``c``
+is stored as follows, where ``/`` is integer division.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - lane
+     - ``u mod 4``
+   * - row
+     - ``(u / 4) mod 4``
+   * - word address
+     - ``c * 32 + u / 16``
+   * - macro index
+     - ``m = row * 4 + lane``
+   * - macro instance in ``rsu_buffer``
+     - ``u_sram_r<row>_l<lane>``
+
+A beat whose byte 0 falls on unit ``u`` carries units ``u`` to ``u + 3``, which
+lie in four different lanes of one row or of two adjacent rows. Each word is
+therefore written whole, and no byte mask is needed. Group ``k`` of a beat
+(bytes ``8k`` to ``8k + 7``) is written only if its first ``wr_tkeep`` bit is
+set, so the short last beat of a fragment does not overwrite the words of a
+neighbouring fragment. Bytes beyond the total length in the last word are
+don't-care. A drain beat reads one row in all four lanes. A datagram starts at
+unit 0, so drain beat ``k`` is row ``k mod 4`` and needs no rotation.
+
+Grant between write and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro performs one access per cycle, shared by writes and the drain. The
+lane arbiter gives the drain priority on all macros, and its one-cycle grant
+reaches the four macros of the lane. Each macro has its own write queue, made
+of a launch register at the macro inputs and words held behind it in three
+storage slots that the four macros of a lane share. A word is written, in
+order, in the first cycle in which the drain is not reading its macro. A drain
+or flush job starts only when all queued words of its context have been
+written, including words arriving in that cycle. The drain therefore cannot
+read stale data, and a job that has started does not wait for writes.
+
+The drain reads any one macro at most once in four cycles. Within a packet
+consecutive beats read consecutive rows. A job that starts on row ``r`` reads
+rows ``r``, ``r + 1`` and ``r + 2`` in its first three cycles, so it starts
+only when none of these rows was read in the previous three cycles, which can
+delay a start by up to three cycles. When a row of a lane holds two words
+behind its launch register, the buffer raises a registered stall and the slice
+stops taking new beats. Up to four beats already in the pipeline still arrive.
+The storage that this needs is derived under `Sizes and margins`_.
+
+Drain
+~~~~~
+
+Drain and flush jobs wait in the completion queue in the order in which they
+were issued, and the drain engine runs one job at a time. A fragment part
+being forwarded (see `Slow path`_) goes ahead of all jobs still
+waiting, and the slice output changes source only between packets. A draining
+context is freed when the last read of its job has been issued to the macros.
+
+The drain spine has four column stages and a round-robin arbiter over the
+eight slices. The arbiter grants one whole packet at a time. After the granted
+slice's last beat is transferred, the grant passes to the next slice in index
+order that has a packet waiting. The top keeps the order of the packets of one
+slice.
+
+Slow path
+~~~~~~~~~
+
+A datagram goes to the slow path on any of three triggers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - trigger
+     - known at
+     - action
+   * - a beat reaches unit 512 or beyond, so it cannot be stored whole
+     - that beat
+     - the beat and the rest of its fragment are forwarded, the beats before it
+       are stored, and the context turns slow
+   * - the range touches no recorded range and all ``RANGES`` entries are used
+     - the fragment's last beat, with its data stored
+     - the context turns slow
+   * - no context is free at the key match
+     - the first beat
+     - the whole fragment is forwarded and nothing is recorded
+
+When a context turns slow, the stored part of the current fragment is
+recorded as a range, and all stored ranges are then flushed, each as one
+flagged packet. Later fragments of a slow context are forwarded whole. The slow event
+pulses once for each datagram that turns slow and once for each fragment
+forwarded because no context was free.
+
+A forwarded beat keeps its data and keep bits, so ``out_offset`` gives the unit
+of its byte 0. A flush packet is read from the buffer in whole beats, so its
+first beat starts at the row boundary below the range, and ``out_tkeep`` clears
+the bytes outside the range. ``out_more`` is clear on a flush packet only when
+the range ends exactly at a recorded total, because the end of a datagram over
+4 KB is not stored and its highest stored range is not its end. The field
+values of each packet kind are tabled in the interface specification, Output
+packets.
+
+A forwarded beat waits in the slice until the drain output is free, which
+means that the current packet has ended and the top has granted the slice. The
+slice input stalls meanwhile, and with it the whole ingress. This is a limit
+of the slow path.
+
+Aging
+~~~~~
+
+Each context has an 8-bit saturating age. It counts ``ctl_age_tick`` pulses
+and is cleared at each key match and at allocation. The register block sends
+a tick once per ``AGE_PRESCALE + 1`` core cycles. The sweep visits one context per
+cycle, and acts when the age exceeds ``ctl_age_limit`` and the in-flight count
+is zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - context
+     - sweep action
+   * - open
+     - flushes all stored ranges as flagged packets, then frees the context.
+       Fragments of the key that arrive during the flush are forwarded.
+   * - slow, flush read from the macros
+     - frees the context
+   * - slow, flush not yet read
+     - none
+   * - draining or free
+     - none
+   * - any, with a non-zero in-flight count
+     - none
+
+The aged event pulses once for each context that ages, at the start of the
+flush for an open context and at the free for a slow one. The sweep's
+free enters the range update through the same arbiter as fragment updates, and
+the in-flight count is checked again in the cycle in which the free commits. A
+key match in that cycle cancels the free. A context therefore leaves by aging
+between ``limit`` and ``limit + 1`` tick periods after its last key match,
+plus up to eight cycles for the sweep to reach it. A limit of 0 disables aging,
+and so does 255, since the age saturates there.
+
+Flushing an aged open context keeps a datagram whole on the slow path when it
+has been split between a forwarded fragment and a context allocated later.
+Holding a slow context until its flush has been read keeps its words from being
+overwritten by a new allocation while the drain is back-pressured. The
+in-flight count keeps a fragment in the pipeline from landing in a context that
+was freed and allocated to another key while it was in flight.
+
+Events and counters
+~~~~~~~~~~~~~~~~~~~
+
+A slice reports each event as a one-cycle pulse on its own ``ctl_event_``
+output, and each pulse stands for one event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - pulses once for each
+   * - ``ctl_event_done``
+     - datagram that completes
+   * - ``ctl_event_overlap``
+     - datagram dropped for overlap
+   * - ``ctl_event_duplicate``
+     - fragment dropped as a copy of a draining datagram
+   * - ``ctl_event_slow``
+     - datagram that turns slow, and fragment forwarded because no context was
+       free
+   * - ``ctl_event_aged``
+     - context that ages
+   * - ``ctl_event_invalid``
+     - datagram dropped by the length rules, and fragment dropped because its
+       context was dropped while it was in flight
+
+The pulses are registered in the spine and summed over the eight slices into
+one 32-bit wrapping counter per event kind. Events of several slices in one
+cycle are all counted.
+
+Register block and register port crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block sits in the ``core_clk`` domain. It holds the age limit and
+prescaler, the BIST controls and status, and the event counters. The register
+port runs on ``reg_clk``, which is asynchronous to ``core_clk``, and a small
+``reg_clk`` side carries each request across.
+
+The ``reg_clk`` side takes a request, captures its address, direction and
+data, and raises a crossing request that enters the core domain through a
+two-flop synchronizer. The core side executes the synchronized request
+once, raises its acknowledge, holds the read data, and lowers the acknowledge
+when the synchronized request falls. The acknowledge returns through a second
+two-flop synchronizer. On seeing it the ``reg_clk`` side latches the read data,
+raises ``reg_ack`` and withdraws the crossing request at once. ``reg_ack`` then
+stays high until ``reg_req`` falls. No new crossing request starts before the
+returned acknowledge is low.
+
+Because the crossing request is withdrawn when ``reg_ack`` rises, an
+acknowledged request is no longer pending in the core domain, and a core reset
+of the minimum length cannot make the core execute it again. A request that has
+not been acknowledged when a core reset ends is still pending and is executed
+after it. No register has a read side effect, and each write sets a
+value or clears a counter. A write executed twice across a core reset is
+therefore harmless. A BIST start executed before the reset is stopped by the
+reset itself.
+
+
+Pipeline and latency
+--------------------
+
+The table gives the slice pipeline for the last beat of a fragment that
+completes its datagram, without contention. Cycle 0 is the cycle in which that
+beat is held in the slice input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 0
+     - slice input register
+   * - 1
+     - key match against the eight contexts, allocation
+   * - 2
+     - context read, unit address, end of fragment from ``wr_tkeep``
+   * - 3
+     - range compare against all recorded ranges
+   * - 4
+     - merge, coverage, context update, last write granted
+   * - 5
+     - completion queue
+   * - 6
+     - drain start, first read address
+   * - 7
+     - lane grant, macro input registers
+   * - 8
+     - macro read
+   * - 9
+     - lane read register
+   * - 10
+     - output register at the ``dr_`` pins
+   * - 11, 12
+     - spare
+
+The first drain beat is therefore presented on ``dr_`` ten cycles after the
+last fragment beat is transferred on ``wr_``. The limit is twelve, measured
+without contention and with no queued words waiting, so two cycles are
+spare.
+
+
+Sizes and margins
+-----------------
+
+Write queue depth
+~~~~~~~~~~~~~~~~~
+
+A beat's four groups fall in four different lanes, so a lane receives at most
+one word per cycle. A word is stored behind a launch register only in a cycle
+in which the drain reads that macro. In the same cycle every other row of the
+lane that holds stored words passes one to its launch register. The stored
+words of a lane therefore grow only while they all belong to the row being
+read, and then by one word per read of that row.
+
+A row reaches two stored words in a cycle ``t`` in which it is read, and the
+stall is high from cycle ``t + 1``. At most five more words arrive, one in
+cycle ``t + 1`` and four from the pipeline behind the stall. The row is read
+again no earlier than cycle ``t + 4``, so it gains at most one more word in
+that time. A lane therefore holds at most three stored words, which the three
+slots take. A macro queue holds at most four words in all, with the launch
+register.
+
+Completion queue depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+A context has at most one completion job, so eight entries hold a completion
+from all eight contexts at once, which is the worst case for a run of small
+datagrams. Flush jobs share the queue. A job that finds the queue full waits in
+its context through the job handshake, which delays its packet but loses
+nothing.
+
+Range table
+~~~~~~~~~~~
+
+If the fragments of a datagram arrive in the worst order, alternate fragments
+first, ``n`` fragments leave at most ``ceil(n / 2)`` separate ranges. With
+``RANGES`` = 8 any arrival order of up to sixteen fragments is reassembled on
+chip, which covers a 4 KB datagram cut into pieces of 256 bytes or more. The
+accepted range of 6 to 10 covers twelve to twenty fragments. A range entry
+holds a 9-bit start unit, a 10-bit end unit and a valid bit, so the table holds
+``8 * RANGES * 20`` bits (1,280 at 8). The compare and merge logic grows
+linearly with ``RANGES``, which makes it the parameter that moves the slice
+size most.
+
+Drain time of a 4 KB datagram
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain time is counted from the first to the last beat of the datagram at
+the output port, with the output ready held high. A datagram of 4,096 bytes is
+128 beats. The drain wins all macro accesses, so once its job has started the
+beats leave in 128 consecutive cycles whatever the writes do, against a limit of
+170. Counted from the transfer of the last fragment beat at the input instead,
+with no other packet ahead, the time also stays inside the limit. Before the
+job starts, the datagram's last words can wait in a macro queue of at most four
+words, which writes one word per cycle while no drain runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - slice
+     - top
+   * - first beat presented (pipeline)
+     - 10
+     - 10
+   * - wait for the context's queued words
+     - 4
+     - 4
+   * - remaining 127 beats
+     - 127
+     - 127
+   * - ingress skid and dispatch column stages (estimate)
+     -
+     - 5
+   * - drain column stages and egress skid (estimate)
+     -
+     - 5
+   * - total against the limit of 170
+     - 141
+     - 151
+
+Reset
+-----
+
+The design uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. ``core_rst_n`` and ``reg_rst_n`` are asserted
+asynchronously at the pins and released through a two-stage reset synchronizer
+(``rsu_reset_sync``) in their own domain. The core reset is then pipelined
+along the spine to the slices through at most four registers, and each slice
+registers it once more before use. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``core_rst_n`` alone
+     - All core registers return to their reset values. All contexts are freed,
+       the queues and the completion queue are emptied, BIST stops and its
+       status clears, and the register block takes its reset values. The macro
+       contents are kept but no longer belong to any context. A fragment or
+       packet in transfer is cut. ``in_tready`` and ``out_tvalid`` are low
+       while the core logic is in reset. The ``reg_clk`` side is not reset. A
+       request that it has not yet acknowledged is executed once the core has
+       left reset, and an acknowledged request keeps ``reg_ack`` high until
+       ``reg_req`` falls.
+   * - ``reg_rst_n`` alone
+     - The ``reg_clk`` side returns to idle. ``reg_ack`` is low, an open request
+       is abandoned, and no request is taken while the reset is active. The core
+       side sees the crossing request fall and lowers its acknowledge. An
+       abandoned request has been executed once or not at all. Traffic, contexts
+       and register values are not affected.
+   * - both together
+     - Both effects apply. The resets may be released in either order. A request
+       taken by the ``reg_clk`` side before the core has left reset waits and is
+       executed afterwards.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 64 ``core_clk`` cycles and at least
+6 ``reg_clk`` cycles, whichever is longer. At the functional clocks both
+figures come to about 60 ns. In shift mode, with both clocks at 10 ns, the
+core-cycle figure decides.
+
+The core reset must clear the reset path to all slice registers, and it must
+outlast the withdrawal of an acknowledged register request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - core reset, path to the slice registers
+     - ``core_clk`` cycles
+   * - reset synchronizer (asserts asynchronously)
+     - 0
+   * - spine reset pipeline
+     - 4
+   * - slice's own reset register
+     - 1
+   * - synchronous reset of the slice registers
+     - 1
+   * - total
+     - 6
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - core reset, withdrawal of an acknowledged request
+     - ``reg_clk`` cycles
+   * - last ``reg_clk`` edge that can still capture the core acknowledge before
+       the reset clears it (the acknowledge clears within three core cycles)
+     - 1
+   * - acknowledge synchronizer, two stages
+     - 2
+   * - ``reg_ack`` register and withdrawal of the crossing request
+     - 1
+   * - first stage of the acknowledge synchronizer resolving one cycle late
+     - 1
+   * - withdrawn request settled at the core's request synchronizer before it
+       leaves reset
+     - 1
+   * - total
+     - 6
+
+Six ``reg_clk`` cycles are 60 ns, or 63.6 cycles of ``core_clk`` at 0.943 ns,
+which gives the 64-cycle figure. It exceeds the six cycles of the reset path by
+a wide margin.
+
+The register reset must clear the crossing handshake, so that the
+``reg_clk`` side cannot start a new request while the core still holds the
+acknowledge of the abandoned one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - register reset, clearing the crossing handshake
+     - ``reg_clk`` cycles
+   * - asynchronous phase of the assertion against ``reg_clk``
+     - 1
+   * - crossing request register cleared
+     - 1
+   * - core request synchronizer and acknowledge register, four core cycles
+     - 1
+   * - low acknowledge settled at the ``reg_clk`` side's acknowledge
+       synchronizer before it leaves reset
+     - 1
+   * - margin for a late-resolving synchronizer stage
+     - 2
+   * - total
+     - 6
+
+The core part of this path is four ``core_clk`` cycles, and the register reset
+takes the same 64-cycle figure as the core reset, so that one rule holds for
+both resets and for both modes.
+
+
+Memory BIST
+-----------
+
+Each slice has a BIST engine (``rsu_bist``) that drives all sixteen macros in
+parallel, with each macro accessed in each cycle. The write data is a fixed
+pattern that inverts from one access to the next, and on a read cycle the
+inverse of the last write data is driven, so the data inputs of all macros
+toggle in each cycle. The engine runs March C- over all 256 words, with a
+read-back added to the first element so that every element has two accesses
+per word except the last. The writes of an element then all fall on one
+polarity of the data, and an element whose first write would fall on the wrong
+one starts with one extra read. A pass is 2,816 cycles plus up to four such
+reads. A read result is compared three cycles after the read is issued.
+
+A start (``ctl_bist_start``) is ignored while BIST runs. Otherwise the engine
+first holds the slice input at the next fragment boundary, so that no fragment
+is cut. It then waits until the slice is idle, which means no beat in the
+pipeline, no job waiting to be issued or running, empty queues and an empty
+output. Jobs already issued therefore drain first, and BIST cannot start while
+``out_tready`` holds them back. The engine then frees every open and slow
+context, with no flush and no event, and runs. Data held by those contexts is
+lost. A pass is repeated while ``ctl_bist_loop`` is high at its end. When the
+engine stops, ``ctl_bist_done`` rises and stays high until the next start, and
+the slice takes beats again. ``ctl_bist_fail`` rises at any miscompare and
+stays high until the next start. Both are low after reset. Only a core reset
+stops a pass before its end.
+
+BIST is the power virus. The ``virus`` bench run starts it in all eight slices
+at once through the register port, in loop mode, and its activity is used for
+power and IR drop at both levels.
+
+
+Floorplan and clocking
+----------------------
+
+Slice
+~~~~~
+
+The slice core is near-square at 54% utilization, counting cells, taps and
+macros. About 4,100 um² of cells after clock tree and repair (estimate) and
+11,240 um² of macros (sixteen of 16.72 um by 42 um) give a core of about
+28,400 um². The outline is 184 um by 154 um, which is 28,336 um² and 54.1%.
+
+The spine edge is south. The macros fill the north part, flush with the north
+core edge, as four lane columns, lane 0 at the west. A lane column is two
+facing pairs of macros, with the west macro mirrored so that both pin edges
+(M4, on the left edge of the macro) face a 12 um channel between them. The
+south pair holds rows 0 and 1 of the lane and the north pair rows 2 and 3. Four
+columns of 16.72 + 12 + 16.72 um take 181.8 um of the 184 um width, and the two
+pairs take 84 um of the height. The channels hold the macro write queues, the
+launch registers of the macro inputs and the lane read registers, and they
+carry the lane buses, which leaves M5 and M6 over the macros for power straps.
+The tap command skips rows shorter than 14 um beside a macro, so taps in the
+channel rows are placed by the floorplan script.
+
+The logic fills the south 70 um, in order from the spine edge: the input and
+output registers, the context and range tables, the rotate network and drain
+engine, and the lane arbiters at the mouths of the channels. All stream, ``ctl_``
+and scan pins and the clock pin are on the spine edge, the clock pin at its
+middle. The ``dr_`` pins of lane ``L`` (``dr_tdata[64L+63:64L]`` and
+``dr_tkeep[8L+7:8L]``) sit under lane column ``L``.
+
+The macro inputs need 50 ps of hold at every corner. A launch register at the
+pin edge gives about 35 ps of clock-to-output at FF and would miss by about
+20 ps on some 1,200 inputs, which would take several thousand delay cells. The
+inputs are therefore launched from registers far enough up the channel that the
+wire and the final grant multiplexer give the hold.
+
+Top
+~~~
+
+The top places two rows of four slices on a horizontal spine about 30 um tall,
+with 12 um channels between the slices. The north row is placed as drawn and
+the south row mirrored about the x axis, so that every spine edge faces the
+spine. Four slices and three channels are 772 um wide and two slices and the
+spine 338 um tall, so with the edge logic and pins the die is about 790 um by
+360 um. The spine carries about 710 signals past each column (the dispatch and
+drain buses and the control lines). The spine's 30 um offer 625 M4 and 468 M6
+tracks, so the buses take about two thirds of them and leave room for the
+column stage cells.
+
+Ingress pins are on the west edge and drain pins on the east edge, both near
+the spine. The register port, clocks, resets and scan pins are on the north
+edge.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - clock
+     - period
+     - notes
+   * - ``core_clk``
+     - 0.943 ns, 10 ns in shift
+     - all stream logic, contexts, buffer, register block
+   * - ``reg_clk``
+     - 10 ns
+     - ``reg_clk`` side of the register port, asynchronous to ``core_clk``
+
+``core_clk`` enters at the north edge over the centre channel and runs down it
+to the spine. There the top's tree splits east and west to the eight slice
+clock pins. The insertion delay limit is 595 ps from the top port, and a slice
+takes up to 350 ps from its own pin, so the top's share is 245 ps at the slow
+corner. About 474 um of M7 lie between the port and the outer slice pins. With
+RVT repeaters this costs about 270 ps at SS, and with LVT about 220 to 230 ps
+(estimates). Clock buffers and inverters are therefore LVT at both levels, and
+the top trunk runs on M7 at double width. The top balances its own registers
+to the mean register arrival of the slices, taken from the slice timing view.
+Skew is at most 80 ps within a slice and 100 ps across the chip. These figures
+are judged by the project's flat timing script, which reads the netlists and
+parasitics of both levels.
+
+Clock gates (``rsu_clock_gate``, an LVT ``ICGx1``) gate the context register
+banks, the lane read registers and the BIST engine, with their test enable on
+``scan_en``. A gated bank that holds control state is enabled while its reset
+is active, so that the synchronous reset reaches it.
+
+
+Power grid and IR drop
+----------------------
+
+Slice signals route on M1 to M6, with M1 for pin access, and top signals up to
+M7. The slice grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that form
+the slice's supply pins. The M5 straps over the macros land on the macros' M4
+supply stripes. The top grid uses M8 and M9 straps 2 um wide, which is the
+maximum width of those layers, at a pitch of about 8 um for each rail. The
+pitch follows from the virus power, estimated at 70 to 82 mW per slice and 0.57
+to 0.67 W for the die, and from the top's share of the drop. The top's M7 straps feed
+the spine and channels, and its M8 straps reach the slice M7 pins through V7.
+Supply bumps alternate VDD and VSS on a 50 um checkerboard over the whole die,
+each modelled as a 16 um square landing on M9.
+
+The limit is 3% per rail at 1.25 times virus power, which is 2.4% at the virus
+power that sign-off computes. The drops of the two levels add, so the limit is
+split as 0.6% for the slice and 1.8% for the top. For clock buffers and
+inverters the 2.5% limit becomes 2.0% at virus power.
+
+The top's sign-off run treats each slice as one current spread over its pins.
+About 80% of a slice's virus power is in its macro rows, which form two bands
+along the north and south of the die, and over those bands the real top drop is
+about 0.5% above the sign-off figure (estimate). Passing both levels' sign-off
+limits is therefore not enough, and the project's IR script decides. It places
+each slice's current at its own cells and macros, adds the slice's own drop,
+and judges the sum per rail against 2.4% and every clock buffer and inverter in
+it against 2.0%. Hot spots are expected over the macro rows, where the buses fan
+into the lanes.
+
+Macro power comes from the macro's Liberty, which at the virus activity charges
+about 3 mW per macro in clock internal power and leakage (an abstract model,
+so an estimate). This is not below the 3.0 mW per macro of the requirements,
+and a project script checks each macro's power in the ``virus`` run against
+3.0 mW.
+
+
+Slice port budgets
+------------------
+
+Every slice port is registered at its pin inside the slice and faces a spine
+register in the top, so each boundary path runs between two registers. The
+top's part of the period is 250 ps for every input and every output of the
+slice (minimum 20 ps), counted from the mean clock arrival of the slice
+registers. The slice keeps the rest, 943 − 30 − 250 = 663 ps after the setup
+uncertainty. The figures below are estimates at SS from the ASAP7 Liberty and
+the platform's wire resistance and capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - slice input, top part
+     - ps
+   * - spine register clock-to-output (``SDFHx1`` into a repeater)
+     - 120
+   * - repeater (``BUFx4``) driving the spine wire
+     - 70
+   * - about 100 um of wire to the slice pin
+     - 30
+   * - spine register clock later than the slice mean arrival
+     - 30
+   * - total
+     - 250
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - slice output, top part
+     - ps
+   * - about 100 um of wire from the slice pin
+     - 30
+   * - fanout of ``wr_tready`` to the load enables of a column stage's
+       352-bit output register
+     - 120
+   * - spine register setup
+     - 40
+   * - spine register clock earlier than the slice mean arrival, and margin
+     - 60
+   * - total
+     - 250
+
+The incoming ready is the one boundary path with a large fanout on its
+receiving side. ``wr_tready`` sets the output budget, and the other outputs
+meet it with room. Inside the slice, ``dr_tready`` drives the load enables of
+the ``dr_`` output register within the slice's 663 ps. The minimum of 20 ps
+lies below the clock-to-output of a spine register at FF (about 35 ps), less
+the clock offset.
+
+
+What is not specified
+---------------------
+
+Behaviour when a sender breaks the stream rules of the interface specification
+is not specified. The order of packets from different slices is not kept, and
+the decrypt engine and the slow path must not rely on it.
