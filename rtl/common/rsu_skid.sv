@@ -18,20 +18,24 @@ module rsu_skid #(
   logic             in_fire;
   logic             main_free;
 
-  // ready is the flop itself, so the sender sees a registered ready
-  assign in_ready  = !skid_valid;
-  assign in_fire   = in_valid && !skid_valid;
+  assign in_fire   = in_valid && in_ready;
   assign main_free = !main_valid || out_ready;
 
+  // ready is a flop of its own, low in reset, so nothing is taken while the logic is in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
     end else if (main_free) begin
       main_valid <= skid_valid || in_fire;
       skid_valid <= 1'b0;
+      in_ready   <= 1'b1;
     end else if (in_fire) begin
       skid_valid <= 1'b1;
+      in_ready   <= 1'b0;
+    end else begin
+      in_ready   <= !skid_valid;
     end
   end
 

@@ -1,0 +1,58 @@
+yosys -import
+source [file dirname [info script]]/platform.tcl
+
+set level $::env(LEVEL)
+set netlist $::env(NETLIST)
+set report_dir $::env(REPORT_DIR)
+set period_ps $::env(PERIOD_PS)
+
+# cell views
+foreach lib $libs(slow) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+read_slang -D SYNTHESIS --top $level --ignore-assertions \
+  --blackboxed-module fakeram_256x64 {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $level
+
+synth -top $level -flatten -noabc -run :check
+opt_clean -purge
+
+# keep the register names of the rtl on the flops
+splitnets
+yosys rename -wire t:*DFF*
+
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# logic over all three vt flavors at the slow corner
+set constraints $report_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell [lindex $min_buffer 0]"
+puts $file "set_load 3.898"
+close $file
+
+set lib_args {}
+foreach lib $libs(slow) {
+  if {$lib ne $macro_lib} {
+    lappend lib_args -liberty $lib
+  }
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+  -constr $constraints -D $period_ps
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -locell {*}$tie_low -hicell {*}$tie_high
+insbuf -buf {*}$min_buffer
+
+tee -o $report_dir/synth_check.txt check -assert -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args -liberty $macro_lib
+write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -1,0 +1,2 @@
+read_db $::env(IN)
+write_def $::env(OUT)

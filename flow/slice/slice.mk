@@ -1,0 +1,116 @@
+SLICE_BUILD ?= build/rsu_slice
+SLICE_SDC ?= constraints/rsu_slice.sdc
+SLICE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsu_slice.json"))["files"]))')
+SLICE_PERIOD_PS := 943
+
+SLICE_TCL := $(COMMON_TCL) flow/slice/settings.tcl
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x64.lef
+SLICE_STAMPS := $(SLICE_BUILD)/stamps
+SLICE_LOGS := $(SLICE_BUILD)/logs
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+
+.PHONY: slice-synth slice-floorplan slice-macros slice-pins slice-taps slice-grid slice-scan \
+  slice-global-place slice-place slice-image slice-check slice-clean
+
+slice-synth: $(SLICE_BUILD)/1_synth.v
+slice-floorplan: $(SLICE_BUILD)/2_1_floorplan.odb
+slice-macros: $(SLICE_BUILD)/2_2_macros.odb
+slice-pins: $(SLICE_BUILD)/2_3_pins.odb
+slice-taps: $(SLICE_BUILD)/2_4_taps.odb
+slice-grid: $(SLICE_BUILD)/2_5_grid.odb
+slice-scan: $(SLICE_BUILD)/2_6_scan.odb
+slice-global-place: $(SLICE_BUILD)/3_1_global_place.odb
+slice-place: $(SLICE_REPORTS)/place_timing.txt
+slice-image: $(SLICE_REPORTS)/place.png
+
+# synthesis
+$(SLICE_STAMPS)/synth: FORCE
+	@$(call content_stamp,$@,flow/common/synth.tcl flow/common/platform.tcl $(SLICE_FILES),rsu_slice $(SLICE_FILES) $(SLICE_PERIOD_PS))
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/synth
+	@rm -f $@
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	@echo "synth.tcl: $(SLICE_FILES) -> $@"
+	@LEVEL=rsu_slice RTL_FILES="$(SLICE_FILES)" NETLIST=$@ REPORT_DIR=$(SLICE_REPORTS) \
+	  PERIOD_PS=$(SLICE_PERIOD_PS) \
+	  /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(SLICE_LOGS)/1_synth.log.time \
+	  $(YOSYS) flow/common/synth.tcl > $(SLICE_LOGS)/1_synth.log 2>&1 \
+	  || { tail -n 30 $(SLICE_LOGS)/1_synth.log; exit 1; }
+	@cat $(SLICE_LOGS)/1_synth.log.time
+	@grep -E '^ +[0-9]+ .*cells$$' $(SLICE_REPORTS)/synth_stat.txt
+
+# floorplan, macros, pins, taps, grid and scan
+$(SLICE_STAMPS)/floorplan: $(SLICE_STAMPS)/synth FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/floorplan.tcl)
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_STAMPS)/floorplan | $(SLICE_BUILD)/1_synth.v
+	@$(call openroad_stage,flow/slice/floorplan.tcl,$(SLICE_BUILD)/1_synth.v,$@,$(SLICE_LOGS)/2_1_floorplan.log)
+
+$(SLICE_STAMPS)/macros: $(SLICE_STAMPS)/floorplan FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/macros.tcl)
+
+$(SLICE_BUILD)/2_2_macros.odb: $(SLICE_STAMPS)/macros | $(SLICE_BUILD)/2_1_floorplan.odb
+	@$(call openroad_stage,flow/slice/macros.tcl,$(SLICE_BUILD)/2_1_floorplan.odb,$@,$(SLICE_LOGS)/2_2_macros.log)
+
+$(SLICE_STAMPS)/pins: $(SLICE_STAMPS)/macros FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/pins.tcl)
+
+$(SLICE_BUILD)/2_3_pins.odb: $(SLICE_STAMPS)/pins | $(SLICE_BUILD)/2_2_macros.odb
+	@$(call openroad_stage,flow/slice/pins.tcl,$(SLICE_BUILD)/2_2_macros.odb,$@,$(SLICE_LOGS)/2_3_pins.log)
+
+$(SLICE_STAMPS)/taps: $(SLICE_STAMPS)/pins FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/taps.tcl)
+
+$(SLICE_BUILD)/2_4_taps.odb: $(SLICE_STAMPS)/taps | $(SLICE_BUILD)/2_3_pins.odb
+	@$(call openroad_stage,flow/slice/taps.tcl,$(SLICE_BUILD)/2_3_pins.odb,$@,$(SLICE_LOGS)/2_4_taps.log)
+
+$(SLICE_STAMPS)/grid: $(SLICE_STAMPS)/taps FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/grid.tcl)
+
+$(SLICE_BUILD)/2_5_grid.odb: $(SLICE_STAMPS)/grid | $(SLICE_BUILD)/2_4_taps.odb
+	@$(call openroad_stage,flow/slice/grid.tcl,$(SLICE_BUILD)/2_4_taps.odb,$@,$(SLICE_LOGS)/2_5_grid.log)
+
+$(SLICE_STAMPS)/scan: $(SLICE_STAMPS)/grid FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/scan.tcl)
+
+$(SLICE_BUILD)/2_6_scan.odb: $(SLICE_STAMPS)/scan | $(SLICE_BUILD)/2_5_grid.odb
+	@$(call openroad_stage,flow/slice/scan.tcl,$(SLICE_BUILD)/2_5_grid.odb,$@,$(SLICE_LOGS)/2_6_scan.log)
+
+# placement
+$(SLICE_BUILD)/3_%.odb $(SLICE_REPORTS)/place_timing.txt: export SDC = $(abspath $(SLICE_SDC))
+$(SLICE_REPORTS)/place_timing.txt: export REPORT_DIR = $(abspath $(SLICE_REPORTS))
+
+$(SLICE_STAMPS)/global_place: $(SLICE_STAMPS)/scan FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/global_place.tcl $(SLICE_SDC))
+
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_STAMPS)/global_place | $(SLICE_BUILD)/2_6_scan.odb
+	@$(call openroad_stage,flow/slice/global_place.tcl,$(SLICE_BUILD)/2_6_scan.odb,$@,$(SLICE_LOGS)/3_1_global_place.log)
+
+$(SLICE_STAMPS)/detail_place: $(SLICE_STAMPS)/global_place FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/detail_place.tcl $(SLICE_SDC))
+
+$(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_STAMPS)/detail_place | $(SLICE_BUILD)/3_1_global_place.odb
+	@$(call openroad_stage,flow/slice/detail_place.tcl,$(SLICE_BUILD)/3_1_global_place.odb,$@,$(SLICE_LOGS)/3_2_detail_place.log)
+
+$(SLICE_STAMPS)/report_place: $(SLICE_STAMPS)/detail_place FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/report_place.tcl $(SLICE_SDC))
+
+$(SLICE_REPORTS)/place_timing.txt: $(SLICE_STAMPS)/report_place | $(SLICE_BUILD)/3_2_detail_place.odb
+	@$(call openroad_stage,flow/slice/report_place.tcl,$(SLICE_BUILD)/3_2_detail_place.odb,$@,$(SLICE_LOGS)/3_3_report_place.log)
+	@grep -E '^(worst slack|tns|cells|SLVT|utilization|hold repair)' $(SLICE_LOGS)/3_3_report_place.log | tee $@
+
+$(SLICE_REPORTS)/place.png: $(SLICE_STAMPS)/detail_place flow/slice/image.tcl flow/common/layout_image.py | $(SLICE_BUILD)/3_2_detail_place.odb
+	@$(call openroad_stage,flow/slice/image.tcl,$(SLICE_BUILD)/3_2_detail_place.odb,$(SLICE_BUILD)/3_2_detail_place.def,$(SLICE_LOGS)/3_4_image.log)
+	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(SLICE_BUILD)/3_2_detail_place.def \
+	  -rd out=$@ -rd width=1000 -rd height=960 -rd lefs="$(SLICE_LEFS)" >> $(SLICE_LOGS)/3_4_image.log 2>&1
+	@test -s $@
+
+# floorplan and scan targets on the placed slice
+slice-check: $(SLICE_BUILD)/3_2_detail_place.odb
+	IN=$(abspath $<) STAGE_LOG=$(abspath $(SLICE_LOGS)/check_floorplan.log) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_LOGS)/check_floorplan.log
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)

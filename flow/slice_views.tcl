@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/common/openroad.tcl
+source $::env(FLOW_DIR)/slice/settings.tcl
+
+# Each corner is written in a session of its own: with both corners loaded,
+# the fast view takes the slow clock-to-output and hides hold misses at the top.
+set corner $::env(CORNER)
+if {$corner eq "typical"} {
+  set libs(typical) [string map {_SS_ _TT_} $libs(slow)]
+}
+source $platform_dir/liberty_suppressions.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $libs($corner) {
+  read_liberty $lib
+}
+read_db $::env(IN)
+
+# The views are timed without the port drivers, because write_timing_model
+# counts the driving cell into every arc, about 25 ps on ASAP7.
+proc set_driving_cell {args} {}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+read_constraints $::env(SLICE_SDC)
+set_parasitic_estimates
+if {[info exists ::env(SLICE_SPEF)]} {
+  read_spef $::env(SLICE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name rsu_slice_$corner -cell_name $level $::env(OUT)
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file dirname $::env(OUT)]/$level.lef
+}
