@@ -43,7 +43,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random"
+      "+test=random",
+      "+test=orders",
+      "+test=backtoback",
+      "+test=overlap_dup",
+      "+test=slowpath",
+      "+test=nocontext",
+      "+test=aging",
+      "+test=backpressure",
+      "+test=drain4k",
+      "+test=latency",
+      "+test=virus",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -67,7 +67,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random"
+      "+test=random",
+      "+test=multislice",
+      "+test=registers",
+      "+test=drain4k",
+      "+test=virus",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=slowpath",
+      "+test=aging"
     ]
   },
   "spec": "doc/spec.rst",

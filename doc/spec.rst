@@ -423,14 +423,15 @@ Range table
 ~~~~~~~~~~~
 
 If the fragments of a datagram arrive in the worst order, alternate fragments
-first, ``n`` fragments leave at most ``ceil(n / 2)`` separate ranges. With
-``RANGES`` = 8 any arrival order of up to sixteen fragments is reassembled on
-chip, which covers a 4 KB datagram cut into pieces of 256 bytes or more. The
-accepted range of 6 to 10 covers twelve to twenty fragments. A range entry
-holds a 9-bit start unit, a 10-bit end unit and a valid bit, so the table holds
-``8 * RANGES * 20`` bits (1,280 at 8). The compare and merge logic grows
-linearly with ``RANGES``, which makes it the parameter that moves the slice
-size most.
+first, ``n`` fragments leave at most ``ceil(n / 2)`` separate ranges. ``RANGES``
+is 6, the value of the accepted range 6 to 10 that comes nearest the planned
+slice size. Any arrival order of up to twelve fragments is then reassembled on
+chip, which covers a 4 KB datagram cut into pieces of 344 bytes or more. A range
+entry holds a 9-bit start unit, a 10-bit end unit and a valid bit, so the table
+holds ``8 * RANGES * 20`` bits (960 at 6). The compare and merge logic grows
+linearly with ``RANGES``, but each pair of entries costs only about 1,300
+synthesized cells, so the buffer, not the range table, sets the slice size
+(synthesis counts in the run records).
 
 Drain time of a 4 KB datagram
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,6 +3,7 @@ module rsu_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -17,9 +18,15 @@ module rsu_skid #(
   logic [WIDTH-1:0] skid_data;
   logic             in_fire;
   logic             main_free;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_clk;
+  logic             skid_clk;
 
   assign in_fire   = in_valid && in_ready;
   assign main_free = !main_valid || out_ready;
+  assign main_load = main_free && (skid_valid || in_fire);
+  assign skid_load = !main_free && in_fire;
 
   // ready is a flop of its own, low in reset, so nothing is taken while the logic is in reset
   always_ff @(posedge clk) begin
@@ -39,18 +46,29 @@ module rsu_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free && skid_valid) begin
-      main_data <= skid_data;
-    end else if (main_free && in_fire) begin
-      main_data <= in_data;
-    end
+  // data registers
+  // Gated clocks load the wide data registers, so the incoming ready drives
+  // two gate enables instead of a hold multiplexer on every bit.
+  rsu_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
+
+  rsu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_free && in_fire) begin
-      skid_data <= in_data;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   assign out_valid = main_valid;

@@ -378,6 +378,7 @@ module rsu_buffer (
   rsu_drain_output u_drain_output (
     .core_clk          (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .drain_quiet       (drain_quiet),
     .start_allowed     (start_allowed),
     .head_ready        (head_ready),

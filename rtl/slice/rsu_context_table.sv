@@ -17,12 +17,10 @@ module rsu_context_table (
   input  logic             update_free,
   input  logic             update_slow,
   input  logic             update_complete,
-  input  logic             update_drain_wait,
   input  logic             update_total_write,
   input  logic [12:0]      update_total,
   input  logic [9:0]       update_total_units,
 
-  input  logic             issue_drain,
   input  logic             issue_flush,
   input  logic [2:0]       issue_context,
   input  logic             job_done,
@@ -40,7 +38,6 @@ module rsu_context_table (
   output logic [7:0][7:0]  context_age,
   output logic [7:0]       flushing,
   output logic [7:0]       job_busy,
-  output logic [7:0]       drain_wait,
   output logic [7:0]       aged,
   output logic [7:0]       total_known,
   output logic [7:0][12:0] total_bytes,
@@ -189,7 +186,6 @@ module rsu_context_table (
         flushing[c] <= 1'b0;
         aged[c] <= 1'b0;
         job_busy[c] <= 1'b0;
-        drain_wait[c] <= 1'b0;
         total_known[c] <= 1'b0;
       end else if (bist_drop) begin
         if (context_state[c] != STATE_DRAINING) begin
@@ -202,7 +198,6 @@ module rsu_context_table (
         context_state[c] <= STATE_OPEN;
         flushing[c] <= 1'b0;
         aged[c] <= 1'b0;
-        drain_wait[c] <= 1'b0;
         total_known[c] <= 1'b0;
       end else if (update_change) begin
         if (update_free) begin
@@ -212,7 +207,6 @@ module rsu_context_table (
           flushing[c] <= 1'b1;
         end else if (update_complete) begin
           context_state[c] <= STATE_DRAINING;
-          drain_wait[c] <= update_drain_wait;
         end
         if (update_total_write) begin
           total_known[c] <= 1'b1;
@@ -232,8 +226,6 @@ module rsu_context_table (
         job_busy[c] <= 1'b0;
       end else if (issue_here && issue_flush) begin
         job_busy[c] <= 1'b1;
-      end else if (issue_here && issue_drain) begin
-        drain_wait[c] <= 1'b0;
       end else if (flushing[c] && !job_busy[c] && !range_present[c]) begin
         flushing[c] <= 1'b0;
       end else if (context_state[c] == STATE_SLOW && aged[c] && !flushing[c] && count[c] == 3'd0 && !lookup_here) begin

@@ -1,6 +1,7 @@
 module rsu_drain_output (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         drain_quiet,
   output logic         start_allowed,
   input  logic         head_ready,
@@ -109,6 +110,7 @@ module rsu_drain_output (
   ) u_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (head_take || fw_accept),
     .in_ready  (skid_in_ready),
     .in_data   (skid_in),

@@ -32,7 +32,6 @@ module rsu_fragment_pipe (
   output logic             update_free,
   output logic             update_slow,
   output logic             update_complete,
-  output logic             update_drain_wait,
   output logic             update_total_write,
   output logic [12:0]      update_total,
   output logic [9:0]       update_total_units,
@@ -59,7 +58,6 @@ module rsu_fragment_pipe (
   output logic [12:0]      fw_beat_offset,
   output logic             fw_beat_more,
 
-  input  logic             job_free,
   output logic             job_reserve,
   output logic             job_complete,
   output logic [2:0]       job_complete_context,
@@ -484,7 +482,6 @@ module rsu_fragment_pipe (
   assign update_free = mode_now == MODE_STORE && (overlap || invalid);
   assign update_slow = store_ok && slow;
   assign update_complete = complete;
-  assign update_drain_wait = !job_free;
   assign update_total_write = store_ok && !s4_more && !s4_total_big;
   assign update_total = s4_total;
   assign update_total_units = s4_full_end;

@@ -1,5 +1,5 @@
 module rsu_slice #(
-  parameter int RANGES = 8
+  parameter int RANGES = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -86,7 +86,6 @@ module rsu_slice #(
   logic                  update_free;
   logic                  update_slow;
   logic                  update_complete;
-  logic                  update_drain_wait;
   logic                  update_total_write;
   logic [12:0]           update_total;
   logic [9:0]            update_total_units;
@@ -111,7 +110,7 @@ module rsu_slice #(
   logic [7:0][7:0]       context_age;
   logic [7:0]            flushing;
   logic [7:0]            job_busy;
-  logic [7:0]            drain_wait;
+  logic                  drain_waiting;
   logic [7:0]            aged;
   logic [7:0]            total_known;
   logic [7:0][12:0]      total_bytes;
@@ -126,7 +125,6 @@ module rsu_slice #(
   logic [12:0]           fw_beat_offset;
   logic                  fw_beat_more;
 
-  logic                  job_free;
   logic                  job_reserve;
   logic                  job_complete;
   logic [2:0]            job_complete_context;
@@ -137,7 +135,6 @@ module rsu_slice #(
   logic [9:0]            flush_end;
   logic                  flush_clear;
   logic [2:0]            flush_clear_context;
-  logic                  issue_drain;
   logic                  issue_flush;
   logic [2:0]            issue_context;
 
@@ -231,6 +228,7 @@ module rsu_slice #(
   ) u_ingress_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (wr_tvalid && accept_open),
     .in_ready  (skid_in_ready),
     .in_data   ({wr_tdata, wr_tkeep, wr_tlast, wr_tunnel, wr_ident, wr_offset, wr_more}),
@@ -241,7 +239,7 @@ module rsu_slice #(
 
   assign {beat_data, beat_keep, beat_last, beat_tunnel, beat_ident, beat_offset, beat_more} = skid_out_data;
 
-  assign control_idle = !accept_open && !in_mid && skid_in_ready && !skid_out_valid && pipe_empty && !fw_valid && !job_valid && !(|drain_wait) && !(|flushing);
+  assign control_idle = !accept_open && !in_mid && skid_in_ready && !skid_out_valid && pipe_empty && !fw_valid && !job_valid && !drain_waiting && !(|flushing);
 
   rsu_fragment_pipe u_fragment_pipe (
     .core_clk             (core_clk),
@@ -273,7 +271,6 @@ module rsu_slice #(
     .update_free          (update_free),
     .update_slow          (update_slow),
     .update_complete      (update_complete),
-    .update_drain_wait    (update_drain_wait),
     .update_total_write   (update_total_write),
     .update_total         (update_total),
     .update_total_units   (update_total_units),
@@ -297,7 +294,6 @@ module rsu_slice #(
     .fw_beat_key          (fw_beat_key),
     .fw_beat_offset       (fw_beat_offset),
     .fw_beat_more         (fw_beat_more),
-    .job_free             (job_free),
     .job_reserve          (job_reserve),
     .job_complete         (job_complete),
     .job_complete_context (job_complete_context),
@@ -332,11 +328,9 @@ module rsu_slice #(
     .update_free        (update_free),
     .update_slow        (update_slow),
     .update_complete    (update_complete),
-    .update_drain_wait  (update_drain_wait),
     .update_total_write (update_total_write),
     .update_total       (update_total),
     .update_total_units (update_total_units),
-    .issue_drain        (issue_drain),
     .issue_flush        (issue_flush),
     .issue_context      (issue_context),
     .job_done           (job_done),
@@ -351,7 +345,6 @@ module rsu_slice #(
     .context_age        (context_age),
     .flushing           (flushing),
     .job_busy           (job_busy),
-    .drain_wait         (drain_wait),
     .aged               (aged),
     .total_known        (total_known),
     .total_bytes        (total_bytes),
@@ -412,8 +405,7 @@ module rsu_slice #(
     .job_complete_context (job_complete_context),
     .job_complete_end     (job_complete_end),
     .job_complete_key     (job_complete_key),
-    .job_free             (job_free),
-    .drain_wait           (drain_wait),
+    .drain_waiting        (drain_waiting),
     .flushing             (flushing),
     .job_busy             (job_busy),
     .range_present        (range_present),
@@ -426,7 +418,6 @@ module rsu_slice #(
     .flush_end            (flush_end),
     .flush_clear_context  (flush_clear_context),
     .flush_clear          (flush_clear),
-    .issue_drain          (issue_drain),
     .issue_flush          (issue_flush),
     .issue_context        (issue_context),
     .job_valid            (job_valid),

@@ -24,9 +24,8 @@ module rsu_slow_path (
   input  logic [2:0]       job_complete_context,
   input  logic [12:0]      job_complete_end,
   input  logic [47:0]      job_complete_key,
-  output logic             job_free,
+  output logic             drain_waiting,
 
-  input  logic [7:0]       drain_wait,
   input  logic [7:0]       flushing,
   input  logic [7:0]       job_busy,
   input  logic [7:0]       range_present,
@@ -39,7 +38,6 @@ module rsu_slow_path (
   input  logic [9:0]       flush_end,
   output logic [2:0]       flush_clear_context,
   output logic             flush_clear,
-  output logic             issue_drain,
   output logic             issue_flush,
   output logic [2:0]       issue_context,
 
@@ -55,12 +53,18 @@ module rsu_slow_path (
 );
 
   logic [7:0] flush_ready;
-  logic [2:0] drain_index;
   logic [2:0] flush_index;
+  logic       job_free;
+  logic       direct;
+  logic       drain_push;
+  logic       issue_drain;
+  logic [7:0][2:0] drain_queue;
+  logic [3:0] drain_write;
+  logic [3:0] drain_read;
+  logic [2:0] drain_index;
   logic       drain_any;
   logic       flush_any;
   logic       flush_at_total;
-  logic [2:0] pick_context;
   logic       flush_pick_valid;
   logic [2:0] flush_pick;
   logic        candidate_valid;
@@ -93,21 +97,46 @@ module rsu_slow_path (
     end
   end
 
-  // job sources in priority order: completion in cycle 4, waiting drain, flush
+  // job sources in priority order: waiting drains, completion in cycle 4, flush
   assign job_free = !job_valid || job_ready;
   assign flush_ready = flushing & ~job_busy & range_present;
-  assign drain_any = |drain_wait;
 
   always_comb begin
-    drain_index = 3'd0;
     flush_index = 3'd0;
     for (int c = 7; c >= 0; c--) begin
-      if (drain_wait[c]) begin
-        drain_index = 3'(c);
-      end
       if (flush_ready[c]) begin
         flush_index = 3'(c);
       end
+    end
+  end
+
+  // waiting drains
+  // Completions that find the job register busy, or drains already waiting, queue
+  // their context here, so jobs leave in order of completion. A context completes
+  // at most once before its drain, so eight entries never overflow.
+  assign drain_any = drain_write != drain_read;
+  assign drain_waiting = drain_any;
+  assign drain_index = drain_queue[drain_read[2:0]];
+  assign direct = job_reserve && !drain_any;
+  assign drain_push = job_complete && !(job_free && !drain_any);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      drain_write <= 4'd0;
+      drain_read <= 4'd0;
+    end else begin
+      if (drain_push) begin
+        drain_write <= drain_write + 4'd1;
+      end
+      if (issue_drain) begin
+        drain_read <= drain_read + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (drain_push) begin
+      drain_queue[drain_write[2:0]] <= job_complete_context;
     end
   end
 
@@ -137,11 +166,10 @@ module rsu_slow_path (
   end
 
   assign flush_any = candidate_valid && flush_ready[candidate_context];
-  assign pick_context = drain_any ? drain_index : candidate_context;
   assign flush_clear_context = candidate_context;
 
-  assign issue_context = pick_context;
-  assign issue_drain = job_free && !job_reserve && drain_any;
+  assign issue_context = candidate_context;
+  assign issue_drain = job_free && drain_any;
   assign issue_flush = job_free && !job_reserve && !drain_any && flush_any;
   assign flush_clear = issue_flush;
 
@@ -149,12 +177,12 @@ module rsu_slow_path (
     if (!rst_n) begin
       job_valid <= 1'b0;
     end else if (job_free) begin
-      job_valid <= job_reserve ? job_complete : (issue_drain || issue_flush);
+      job_valid <= direct ? job_complete : (issue_drain || issue_flush);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (job_free && job_reserve) begin
+    if (job_free && direct) begin
       job_context <= job_complete_context;
       job_first_unit <= 9'd0;
       job_end_byte <= job_complete_end;

@@ -3,6 +3,7 @@ module rsu_dispatch_stage #(
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         west_valid,
   output logic         west_ready,
@@ -41,6 +42,7 @@ module rsu_dispatch_stage #(
   ) u_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (west_valid),
     .in_ready  (west_ready),
     .in_data   ({west_to_odd, west_to_even, west_slice, west_data}),

@@ -3,6 +3,7 @@ module rsu_drain_stage #(
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         west_valid,
   output logic         west_ready,
@@ -139,6 +140,7 @@ module rsu_drain_stage #(
   ) u_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (fire),
     .in_ready  (skid_in_ready),
     .in_data   (skid_in_data),

@@ -1,6 +1,7 @@
 module rsu_egress (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         packet_valid,
   output logic         packet_ready,
@@ -23,6 +24,7 @@ module rsu_egress (
   ) u_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (packet_valid),
     .in_ready  (packet_ready),
     .in_data   (packet_data),

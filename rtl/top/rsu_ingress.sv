@@ -1,6 +1,7 @@
 module rsu_ingress (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [255:0] in_tdata,
   input  logic [31:0]  in_tkeep,
@@ -36,6 +37,7 @@ module rsu_ingress (
   ) u_skid (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (in_tvalid),
     .in_ready  (in_tready),
     .in_data   (skid_in_data),

@@ -18,6 +18,7 @@ module rsu_reg_port (
 );
 
   logic ack_sync;
+  logic ack_held;
   logic armed;
   logic reset_seen;
   logic reset_start;
@@ -37,9 +38,9 @@ module rsu_reg_port (
   );
 
   // request edge
-  // armed is set by reg_req low and cleared by a capture or by reg_req high at
-  // the first edge of a reset. A request held across a reset is abandoned,
-  // while one raised during the last synchronizer cycles of a reset is taken.
+  // armed is set by reg_req low and cleared by a capture. At the first edge of
+  // a reset it is set again unless reg_ack had risen, so a request that was
+  // not acknowledged and is still held when the reset ends is taken again.
   always_ff @(posedge reg_clk) begin
     reset_seen <= !rst_n;
   end
@@ -49,19 +50,21 @@ module rsu_reg_port (
   always_ff @(posedge reg_clk) begin
     if (!reg_req) begin
       armed <= 1'b1;
-    end else if (capture || reset_start) begin
+    end else if (reset_start) begin
+      armed <= !ack_held;
+    end else if (capture) begin
       armed <= 1'b0;
     end
   end
 
-  assign capture  = rst_n && armed && reg_req && !cross_request && !reg_ack && !ack_sync;
+  assign capture  = rst_n && armed && reg_req && !cross_request && !ack_held && !ack_sync;
   assign complete = cross_request && ack_sync;
 
   // handshake
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       cross_request <= 1'b0;
-      reg_ack       <= 1'b0;
+      ack_held      <= 1'b0;
     end else begin
       if (capture) begin
         cross_request <= 1'b1;
@@ -69,12 +72,15 @@ module rsu_reg_port (
         cross_request <= 1'b0;
       end
       if (complete) begin
-        reg_ack <= 1'b1;
+        ack_held <= 1'b1;
       end else if (!reg_req) begin
-        reg_ack <= 1'b0;
+        ack_held <= 1'b0;
       end
     end
   end
+
+  // the reset synchronizer asserts at once, so reg_ack falls with reg_rst_n
+  assign reg_ack = ack_held && rst_n;
 
   // request fields, held while the request crosses
   always_ff @(posedge reg_clk) begin

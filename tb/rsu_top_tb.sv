@@ -1,0 +1,1901 @@
+`timescale 1ns/1ps
+
+module rsu_top_tb;
+
+  import rsu_model_pkg::*;
+
+  localparam int SLICES = 8;
+  localparam int EVENTS = 6;
+
+  localparam logic [7:0] ADDR_CONTROL = 8'h00;
+  localparam logic [7:0] ADDR_BIST_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_AGE_LIMIT = 8'h08;
+  localparam logic [7:0] ADDR_AGE_PRESCALE = 8'h0C;
+  localparam logic [7:0] ADDR_COUNT_DONE = 8'h10;
+
+  localparam int EVENT_DONE = 0;
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic [255:0] in_tdata = '0;
+  logic [31:0]  in_tkeep = '0;
+  logic         in_tlast = 1'b0;
+  logic         in_tvalid = 1'b0;
+  logic         in_tready;
+  logic [15:0]  in_tunnel = '0;
+  logic [31:0]  in_ident = '0;
+  logic [12:0]  in_offset = '0;
+  logic         in_more = 1'b0;
+  logic [255:0] out_tdata;
+  logic [31:0]  out_tkeep;
+  logic         out_tlast;
+  logic         out_tvalid;
+  logic         out_tready = 1'b0;
+  logic         out_slow;
+  logic [15:0]  out_tunnel;
+  logic [31:0]  out_ident;
+  logic [12:0]  out_offset;
+  logic         out_more;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  rsu_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .in_tdata   (in_tdata),
+    .in_tkeep   (in_tkeep),
+    .in_tlast   (in_tlast),
+    .in_tvalid  (in_tvalid),
+    .in_tready  (in_tready),
+    .in_tunnel  (in_tunnel),
+    .in_ident   (in_ident),
+    .in_offset  (in_offset),
+    .in_more    (in_more),
+    .out_tdata  (out_tdata),
+    .out_tkeep  (out_tkeep),
+    .out_tlast  (out_tlast),
+    .out_tvalid (out_tvalid),
+    .out_tready (out_tready),
+    .out_slow   (out_slow),
+    .out_tunnel (out_tunnel),
+    .out_ident  (out_ident),
+    .out_offset (out_offset),
+    .out_more   (out_more),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string   test_name = "random";
+  real     core_period_ns = 0.943;
+  real     reg_period_ns = 10.0;
+  real     reg_phase_ns = 3.271;
+  real     watchdog_ns = 150000.0;
+  int      error_count = 0;
+  int      error_limit = 8;
+  longint  core_cycle = 0;
+  longint  reg_edge = 0;
+  realtime last_core_edge = 0.0;
+  realtime last_reg_edge = 0.0;
+
+  // random numbers
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return (random_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32*i +: 32] = random_word();
+    end
+    return value;
+  endfunction
+
+  // failures
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR %0t cycle %0d %s: %s", $realtime, core_cycle, test_name, message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(0.001);
+    #(reg_phase_ns);
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_period_ns / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period_ns / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge <= reg_edge + 1;
+    last_reg_edge = $realtime;
+  end
+
+  // drive points, a quarter period after each rising edge
+  task automatic core_step();
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+  endtask
+
+  task automatic core_steps(int count);
+    repeat (count) core_step();
+  endtask
+
+  task automatic reg_step();
+    @(posedge reg_clk);
+    #(reg_period_ns / 4.0);
+  endtask
+
+  // keep an asynchronous reset edge at least 60 ps from every edge of both clocks
+  task automatic clear_of_edges();
+    realtime now;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      now = $realtime;
+      if (now - last_core_edge > 0.06 && last_core_edge + core_period_ns - now > 0.06
+          && now - last_reg_edge > 0.06 && last_reg_edge + reg_period_ns - now > 0.06) begin
+        return;
+      end
+      #(0.05);
+    end
+  endtask
+
+  // minimum reset, 64 core_clk cycles and 6 reg_clk cycles
+  function automatic real reset_min_ns();
+    real length;
+    length = 64.0 * core_period_ns;
+    if (6.0 * reg_period_ns > length) begin
+      length = 6.0 * reg_period_ns;
+    end
+    return length + 0.13;
+  endfunction
+
+  // reference model, one slice model behind the dispatch hash
+  rsu_slice_model slice_models[SLICES];
+  int             model_age_limit = 200;
+
+  function automatic void model_reset();
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s].reset();
+      slice_models[s].set_age_limit(model_age_limit);
+    end
+  endfunction
+
+  function automatic longint model_count(int kind);
+    longint total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      case (kind)
+        0: total += slice_models[s].count_done;
+        1: total += slice_models[s].count_overlap;
+        2: total += slice_models[s].count_duplicate;
+        3: total += slice_models[s].count_slow;
+        4: total += slice_models[s].count_aged;
+        default: total += slice_models[s].count_invalid;
+      endcase
+    end
+    return total;
+  endfunction
+
+  function automatic int expected_total();
+    int total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      total += slice_models[s].expected.size();
+    end
+    return total;
+  endfunction
+
+  // counter values that a register write has cleared, kept apart from the model's own counts
+  longint count_base[EVENTS];
+
+  // scoreboard state
+  rsu_fragment ingress_queue[$];
+  int          packets_checked = 0;
+  int          beats_checked = 0;
+  longint      beats_sent = 0;
+  longint      complete_packets_out = 0;
+  logic [47:0] used_keys[$];
+  logic [47:0] watched_key = '1;
+  longint      watched_first_cycle = -1;
+  longint      watched_last_cycle = -1;
+  longint      first_beat_cycle[logic [47:0]];
+  longint      flush_first_cycle[logic [47:0]];
+  bit          traffic_stop = 1'b0;
+
+  // traffic shaping
+  int  ingress_gap_percent = 20;
+  int  ingress_gap_max = 4;
+  int  ready_mode = 1;
+  int  ready_percent = 70;
+  bit  ingress_busy = 1'b0;
+
+  // keys, unique within a run
+  function automatic logic [47:0] new_key(int slice);
+    logic [47:0] key;
+    logic [2:0]  hash;
+    bit          unique_key;
+    do begin
+      key = {random_word(), random_word()};
+      hash = '0;
+      for (int i = 1; i < 16; i++) begin
+        hash = hash ^ key[3*i +: 3];
+      end
+      key[2:0] = hash ^ 3'(slice);
+      unique_key = 1'b1;
+      foreach (used_keys[i]) begin
+        if (used_keys[i] == key) begin
+          unique_key = 1'b0;
+        end
+      end
+    end while (!unique_key);
+    used_keys.push_back(key);
+    return key;
+  endfunction
+
+  class datagram_item;
+    logic [15:0]  tunnel;
+    logic [31:0]  ident;
+    int           slice;
+    int           total;
+    byte unsigned bytes[];
+    rsu_fragment  fragments[$];
+    int           next_fragment;
+    int           next_unit;
+    bit           started;
+  endclass
+
+  function automatic rsu_fragment piece(datagram_item datagram, int first_unit, int end_unit, bit more);
+    rsu_fragment fragment;
+    int          first;
+    int          stop;
+    fragment = new(datagram.tunnel, datagram.ident, 13'(first_unit), more);
+    first = 8 * first_unit;
+    stop = (end_unit * 8 > datagram.total) ? datagram.total : 8 * end_unit;
+    fragment.data = new[stop - first];
+    for (int b = first; b < stop; b++) begin
+      fragment.data[b - first] = datagram.bytes[b];
+    end
+    return fragment;
+  endfunction
+
+  // a datagram cut at random unit boundaries, the last piece of any length
+  function automatic datagram_item new_datagram(int slice, int total, int fragment_count, bit shuffle);
+    datagram_item datagram;
+    logic [47:0]  key;
+    int           units;
+    int           cuts[$];
+    int           cut;
+    bit           repeated;
+    datagram = new();
+    key = new_key(slice);
+    datagram.tunnel = key[47:32];
+    datagram.ident = key[31:0];
+    datagram.slice = slice;
+    datagram.total = total;
+    datagram.bytes = new[total];
+    foreach (datagram.bytes[i]) begin
+      datagram.bytes[i] = byte'(random_word());
+    end
+    units = (total + 7) / 8;
+    if (fragment_count > units) begin
+      fragment_count = units;
+    end
+    while (cuts.size() < fragment_count - 1) begin
+      cut = random_range(1, units - 1);
+      repeated = 1'b0;
+      foreach (cuts[i]) begin
+        if (cuts[i] == cut) begin
+          repeated = 1'b1;
+        end
+      end
+      if (!repeated) begin
+        cuts.push_back(cut);
+      end
+    end
+    cuts.sort();
+    cuts.push_front(0);
+    cuts.push_back(units);
+    for (int i = 0; i < fragment_count; i++) begin
+      datagram.fragments.push_back(piece(datagram, cuts[i], cuts[i + 1], i != fragment_count - 1));
+    end
+    if (shuffle) begin
+      datagram.fragments.shuffle();
+    end
+    datagram.next_fragment = 0;
+    datagram.next_unit = 0;
+    return datagram;
+  endfunction
+
+  function automatic rsu_fragment copy_fragment(rsu_fragment original);
+    rsu_fragment fragment;
+    fragment = new(original.tunnel, original.ident, original.offset, original.more);
+    fragment.data = original.data;
+    return fragment;
+  endfunction
+
+  // queue a fragment for the ingress and give it to its slice model in the same order
+  function automatic void send_fragment(rsu_fragment fragment);
+    int slice;
+    if (fragment.data.size() == 0 || fragment.data.size() > 8192) begin
+      fail($sformatf("bench made a fragment of %0d bytes", fragment.data.size()));
+      return;
+    end
+    slice = rsu_slice_of_key(fragment.tunnel, fragment.ident);
+    slice_models[slice].fragment(fragment);
+    ingress_queue.push_back(fragment);
+  endfunction
+
+  // ingress driver
+  task automatic ingress_process();
+    rsu_fragment fragment_now;
+    int          beat_index;
+    int          beats;
+    int          gap;
+    bit          fired;
+    bit          idle;
+    fragment_now = null;
+    beat_index = 0;
+    beats = 0;
+    gap = 0;
+    fired = 1'b0;
+    forever begin
+      core_step();
+      if (!core_rst_n) begin
+        fragment_now = null;
+        fired = 1'b0;
+        gap = 0;
+      end else if (fired) begin
+        fired = 1'b0;
+        beats_sent++;
+        if (beat_index == 0) begin
+          first_beat_cycle[{fragment_now.tunnel, fragment_now.ident}] = core_cycle;
+        end
+        beat_index++;
+        if (beat_index >= beats) begin
+          fragment_now = null;
+        end
+        if (random_chance(ingress_gap_percent)) begin
+          gap = random_range(1, ingress_gap_max);
+        end
+      end
+
+      // a compound condition on a class handle misbehaved in Verilator 5.046, so the test is kept alone
+      idle = (fragment_now == null);
+      if (gap > 0) begin
+        gap--;
+      end else if (idle && ingress_queue.size() > 0 && core_rst_n) begin
+        fragment_now = ingress_queue.pop_front();
+        beat_index = 0;
+        beats = fragment_now.beats();
+      end
+      idle = (fragment_now == null);
+      ingress_busy = !idle || (ingress_queue.size() > 0);
+
+      if (!idle && gap == 0 && core_rst_n) begin
+        in_tvalid = 1'b1;
+        in_tdata = random_beat();
+        in_tkeep = fragment_now.beat_keep(beat_index);
+        for (int i = 0; i < 32; i++) begin
+          if (in_tkeep[i]) begin
+            in_tdata[8*i +: 8] = fragment_now.data[32 * beat_index + i];
+          end
+        end
+        in_tlast = (beat_index == beats - 1);
+        in_tunnel = fragment_now.tunnel;
+        in_ident = fragment_now.ident;
+        in_offset = fragment_now.offset;
+        in_more = fragment_now.more;
+        fired = in_tready;
+      end else begin
+        in_tvalid = 1'b0;
+        in_tdata = random_beat();
+        in_tkeep = random_word();
+        in_tlast = 1'(random_word());
+        in_tunnel = 16'(random_word());
+        in_ident = random_word();
+        in_offset = 13'(random_word());
+        in_more = 1'(random_word());
+      end
+    end
+  endtask
+
+  // drain monitor
+  function automatic void check_packet(rsu_packet got);
+    int          slice;
+    rsu_packet   want;
+    string       reason;
+    logic [47:0] key;
+    slice = rsu_slice_of_key(got.tunnel, got.ident);
+    key = {got.tunnel, got.ident};
+    if (got.slow && !slow_expected(slice, got)) begin
+      return;
+    end
+    want = slice_models[slice].take_match(got, reason);
+    if (want == null) begin
+      fail($sformatf("slice %0d sent %s: %s", slice, got.header(), reason));
+      return;
+    end
+    packets_checked++;
+    beats_checked += got.data.size();
+    if (!got.slow) begin
+      complete_packets_out++;
+    end
+    if (key == watched_key) begin
+      watched_first_cycle = got.first_cycle;
+      watched_last_cycle = got.last_cycle;
+    end
+    if (got.slow && !flush_first_cycle.exists(key)) begin
+      flush_first_cycle[key] = got.first_cycle;
+    end
+  endfunction
+
+  // a slow-path packet with no exact match is reported here against the nearest of its key
+  function automatic bit slow_expected(int slice, rsu_packet got);
+    rsu_packet candidates[$];
+    rsu_packet entry;
+    rsu_packet nearest;
+    bit        found;
+    string     text;
+    candidates = slice_models[slice].expected;
+    found = 1'b0;
+    nearest = null;
+    for (int i = 0; i < candidates.size(); i++) begin
+      entry = candidates[i];
+      if (entry.slow) begin
+        text = entry.differences(got);
+        if (text == "") begin
+          found = 1'b1;
+        end
+        if (entry.tunnel == got.tunnel) begin
+          if (entry.ident == got.ident) begin
+            if (!found) begin
+              nearest = entry;
+            end
+          end
+        end
+      end
+    end
+    if (found) begin
+      return 1'b1;
+    end
+    text = "no slow-path packet of this key is expected";
+    if (nearest != null) begin
+      text = $sformatf("nearest %s:%s", nearest.header(), nearest.differences(got));
+    end
+    fail($sformatf("slice %0d sent %s: %s", slice, got.header(), text));
+    return 1'b0;
+  endfunction
+
+  task automatic drain_process();
+    rsu_packet    packet_now;
+    bit           open_packet;
+    bit           held;
+    logic [255:0] held_data;
+    logic [31:0]  held_keep;
+    logic [63:0]  held_side;
+    logic [63:0]  side;
+    int           burst;
+    bit           burst_level;
+    packet_now = null;
+    open_packet = 1'b0;
+    held = 1'b0;
+    burst = 0;
+    burst_level = 1'b1;
+    forever begin
+      core_step();
+      side = {out_tlast, out_slow, out_tunnel, out_offset, out_more, out_ident};
+      if (held && core_rst_n) begin
+        if (!out_tvalid) begin
+          fail("out_tvalid fell before its beat was taken");
+        end else if (out_tdata != held_data || out_tkeep != held_keep || side != held_side) begin
+          fail("an out_ beat changed while out_tvalid was high and out_tready low");
+        end
+      end
+
+      case (ready_mode)
+        0: out_tready = 1'b1;
+        1: out_tready = random_chance(ready_percent);
+        2: begin
+          if (burst == 0) begin
+            burst_level = !burst_level;
+            burst = burst_level ? random_range(1, 200) : random_range(1, 400);
+            if (random_chance(30)) begin
+              burst = 1;
+            end
+          end
+          burst--;
+          out_tready = burst_level;
+        end
+        3: out_tready = core_cycle[0] ^ core_cycle[5] ^ (core_cycle[3] & core_cycle[1]);
+        default: out_tready = 1'b0;
+      endcase
+
+      held = out_tvalid && !out_tready;
+      held_data = out_tdata;
+      held_keep = out_tkeep;
+      held_side = side;
+      if (!core_rst_n) begin
+        open_packet = 1'b0;
+        held = 1'b0;
+      end else if (out_tvalid && out_tready) begin
+        if (!open_packet) begin
+          packet_now = new();
+          open_packet = 1'b1;
+          packet_now.slow = out_slow;
+          packet_now.tunnel = out_tunnel;
+          packet_now.ident = out_ident;
+          packet_now.offset = out_offset;
+          packet_now.more = out_more;
+          packet_now.first_cycle = int'(core_cycle);
+        end else if (packet_now.slow != out_slow || packet_now.tunnel != out_tunnel || packet_now.ident != out_ident
+                     || packet_now.offset != out_offset || packet_now.more != out_more) begin
+          fail($sformatf("out_ sideband changed inside a packet: %s, then slow %0d key %h/%h offset %0d more %0d",
+                         packet_now.header(), out_slow, out_tunnel, out_ident, out_offset, out_more));
+        end
+        packet_now.data.push_back(out_tdata);
+        packet_now.keep.push_back(out_tkeep);
+        if (out_tlast) begin
+          packet_now.last_cycle = int'(core_cycle);
+          open_packet = 1'b0;
+          check_packet(packet_now);
+        end
+      end
+    end
+  endtask
+
+  // register port
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit completed,
+                            input int hold_steps = 0, input bit through_reset = 0);
+    int waited;
+    completed = 1'b0;
+    rdata = '0;
+    reg_step();
+    while (!reg_rst_n && !through_reset) begin
+      reg_step();
+    end
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      reg_step();
+      if (!reg_rst_n && !through_reset) begin
+        break;
+      end
+      if (reg_ack) begin
+        completed = 1'b1;
+        rdata = reg_rdata;
+        break;
+      end
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("no reg_ack within 100 reg_clk cycles for a %s of address %h", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    if (completed) begin
+      repeat (hold_steps) reg_step();
+    end
+    reg_req = 1'b0;
+    reg_write = 1'(random_word());
+    reg_addr = 8'(random_word());
+    reg_wdata = random_word();
+    waited = 0;
+    while (reg_ack) begin
+      reg_step();
+      waited++;
+      if (waited > 4) begin
+        fail("reg_ack stayed high after reg_req fell");
+        break;
+      end
+    end
+    while (!reg_rst_n) begin
+      reg_step();
+    end
+  endtask
+
+  task automatic reg_write_word(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] ignored;
+    bit          completed;
+    reg_access(1'b1, addr, data, ignored, completed);
+    if (!completed) begin
+      fail($sformatf("write of %h to address %h did not complete", data, addr));
+    end
+  endtask
+
+  task automatic reg_read_word(logic [7:0] addr, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, addr, '0, data, completed);
+    if (!completed) begin
+      fail($sformatf("read of address %h did not complete", addr));
+    end
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] want, string what);
+    logic [31:0] got;
+    reg_read_word(addr, got);
+    if (got !== want) begin
+      fail($sformatf("%s: address %h read %h, expected %h", what, addr, got, want));
+    end
+  endtask
+
+  // register port protocol, sampled an eighth of a period after each reg_clk edge
+  realtime reg_ack_rise_time = -1.0;
+  realtime core_release_time = -100.0;
+  longint  core_reset_count = 0;
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+  end
+
+  initial begin
+    logic        request_at_edge;
+    logic        previous_request;
+    logic        previous_ack;
+    logic [31:0] previous_data;
+    int          reset_edges;
+    longint      request_edge;
+    longint      ack_edge;
+    longint      take_edge;
+    longint      resets_at_request;
+    previous_request = 1'b0;
+    previous_ack = 1'b0;
+    previous_data = '0;
+    reset_edges = 0;
+    request_edge = -1;
+    ack_edge = -100;
+    resets_at_request = 0;
+    forever begin
+      @(posedge reg_clk);
+      request_at_edge = reg_req;
+      reset_edges = reg_rst_n ? 0 : reset_edges + 1;
+      #(reg_period_ns / 8.0);
+      if (request_at_edge && !previous_request) begin
+        request_edge = reg_edge;
+        resets_at_request = core_reset_count;
+        if (!core_rst_n || $realtime - core_release_time < 30.0) begin
+          request_edge = -1;
+        end
+      end
+      if (reset_edges > 0) begin
+        request_edge = -1;
+      end
+      if (reset_edges >= 1 && reg_ack) begin
+        fail("reg_ack high while reg_rst_n is low");
+      end
+      if (reg_ack && !previous_ack) begin
+        reg_ack_rise_time = last_reg_edge;
+        if (!request_at_edge) begin
+          fail("reg_ack rose while reg_req was low");
+        end
+
+        // 3 to 5 reg_clk edges from the edge that takes the request, at the functional clocks
+        take_edge = (request_edge > ack_edge + 3) ? request_edge : ack_edge + 3;
+        if (request_edge >= 0 && core_period_ns < 1.0 && resets_at_request == core_reset_count && core_rst_n
+            && (reg_edge - take_edge < 3 || reg_edge - take_edge > 5)) begin
+          fail($sformatf("reg_ack rose %0d reg_clk edges after the request was taken, expected 3 to 5",
+                         reg_edge - take_edge));
+        end
+        ack_edge = reg_edge;
+      end
+      if (previous_ack && !reg_ack && request_at_edge && reset_edges == 0) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+      if (reg_ack && !request_at_edge && previous_ack && reset_edges == 0) begin
+        fail("reg_ack still high after an edge with reg_req low");
+      end
+      if (previous_ack && reg_ack && reg_rdata !== previous_data) begin
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", previous_data, reg_rdata));
+      end
+      previous_ack = reg_ack;
+      previous_request = request_at_edge;
+      previous_data = reg_rdata;
+    end
+  end
+
+  // no transfer while the core is in reset
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+    end else begin
+      core_reset_edges <= 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      core_step();
+      if (!core_rst_n && core_reset_edges >= 1) begin
+        if (in_tready) begin
+          fail($sformatf("in_tready high %0d core_clk edges after core_rst_n fell", core_reset_edges));
+        end
+        if (out_tvalid) begin
+          fail($sformatf("out_tvalid high %0d core_clk edges after core_rst_n fell", core_reset_edges));
+        end
+      end
+    end
+  end
+
+  // resets, asserted and released away from the clock edges
+  task automatic check_ready_after_reset();
+    for (int i = 0; i < 17; i++) begin
+      core_step();
+      if (!core_rst_n) begin
+        return;
+      end
+      if (in_tready) begin
+        return;
+      end
+    end
+    fail("in_tready still low 16 core_clk cycles after core_rst_n rose");
+  endtask
+
+  task automatic core_reset_assert();
+    clear_of_edges();
+    core_rst_n = 1'b0;
+    core_reset_count++;
+    ingress_queue.delete();
+    model_age_limit = 200;
+    model_reset();
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_reset_assert();
+    #(length_ns);
+    clear_of_edges();
+    core_rst_n = 1'b1;
+    fork
+      check_ready_after_reset();
+    join_none
+  endtask
+
+  task automatic reg_reset_pulse(real length_ns);
+    clear_of_edges();
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    clear_of_edges();
+    reg_rst_n = 1'b1;
+  endtask
+
+  // wait until every queued fragment has gone in and every expected packet has come out
+  task automatic wait_drained(int limit_cycles, string what);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    forever begin
+      core_step();
+      if (ingress_queue.size() == 0 && !ingress_busy && expected_total() == 0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (quiet >= 150) begin
+        return;
+      end
+      waited++;
+      if (waited > limit_cycles) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (slice_models[s].expected.size() > 0) begin
+            fail($sformatf("%s: slice %0d still owes %0d packets, the first %s", what, s,
+                           slice_models[s].expected.size(), slice_models[s].expected[0].header()));
+          end
+        end
+        if (ingress_queue.size() > 0 || ingress_busy) begin
+          fail($sformatf("%s: the ingress still holds %0d fragments, in_tready %0d", what, ingress_queue.size(), in_tready));
+        end
+        return;
+      end
+    end
+  endtask
+
+  // counters against the model
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    string       names[EVENTS];
+    names = '{"COUNT_DONE", "COUNT_OVERLAP", "COUNT_DUPLICATE", "COUNT_SLOW", "COUNT_AGED", "COUNT_INVALID"};
+    for (int e = 0; e < EVENTS; e++) begin
+      reg_read_word(ADDR_COUNT_DONE + 8'(4 * e), value);
+      if (value !== 32'(model_count(e) - count_base[e])) begin
+        fail($sformatf("%s: %s read %0d, the model counts %0d", what, names[e], value, model_count(e) - count_base[e]));
+      end
+    end
+  endtask
+
+  task automatic clear_counter(int kind);
+    reg_write_word(ADDR_COUNT_DONE + 8'(4 * kind), random_word());
+    count_base[kind] = model_count(kind);
+  endtask
+
+  // random traffic
+  datagram_item active_datagrams[$];
+
+  function automatic int random_total(int profile);
+    int pick;
+    pick = random_range(0, 99);
+    if (profile == 1) begin
+      return random_range(1, 96);
+    end
+    if (pick < 40) begin
+      return random_range(1, 128);
+    end else if (pick < 80) begin
+      return random_range(129, 1500);
+    end
+    return random_range(1501, 4096);
+  endfunction
+
+  // contexts that the slice model can still give, less datagrams picked but not started
+  function automatic int slice_room(int slice);
+    int room;
+    room = slice_models[slice].free_contexts();
+    foreach (active_datagrams[i]) begin
+      if (active_datagrams[i].slice == slice && !active_datagrams[i].started) begin
+        room--;
+      end
+    end
+    return room;
+  endfunction
+
+  // fragments of up to `width` datagrams interleaved, keeping `spare` contexts free in each slice
+  task automatic random_traffic(int datagram_count, int width, int spare, int profile);
+    int           started;
+    int           pick;
+    int           slice;
+    datagram_item datagram;
+    started = 0;
+    while ((started < datagram_count || active_datagrams.size() > 0) && !traffic_stop) begin
+      while (started < datagram_count && active_datagrams.size() < width) begin
+        slice = random_range(0, SLICES - 1);
+        if (slice_room(slice) <= spare) begin
+          break;
+        end
+        datagram = new_datagram(slice, random_total(profile), random_range(1, 7), 1'b1);
+        active_datagrams.push_back(datagram);
+        started++;
+      end
+      while ((ingress_queue.size() >= 3 || active_datagrams.size() == 0) && !traffic_stop) begin
+        core_step();
+        if (active_datagrams.size() == 0) begin
+          break;
+        end
+      end
+      if (active_datagrams.size() == 0 || traffic_stop) begin
+        continue;
+      end
+      pick = random_range(0, active_datagrams.size() - 1);
+      datagram = active_datagrams[pick];
+      datagram.started = 1'b1;
+      send_fragment(datagram.fragments[datagram.next_fragment]);
+      datagram.next_fragment++;
+      if (datagram.next_fragment == datagram.fragments.size()) begin
+        active_datagrams.delete(pick);
+      end
+    end
+    active_datagrams.delete();
+  endtask
+
+  // one datagram in one fragment each, for traffic around BIST starts
+  task automatic whole_datagrams(int count);
+    datagram_item datagram;
+    int           slice;
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      slice = random_range(0, SLICES - 1);
+      if (slice_room(slice) <= 1) begin
+        core_step();
+        continue;
+      end
+      datagram = new_datagram(slice, random_range(1, 200), 1, 1'b0);
+      send_fragment(datagram.fragments[0]);
+      while (ingress_queue.size() >= 3 && !traffic_stop) begin
+        core_step();
+      end
+    end
+  endtask
+
+  // next in-order piece of a datagram, 1 to 7 units from its current unit
+  function automatic rsu_fragment next_piece(datagram_item datagram);
+    int first_unit;
+    int end_unit;
+    int total_units;
+    total_units = (datagram.total + 7) / 8;
+    first_unit = datagram.next_unit;
+    end_unit = first_unit + random_range(1, 7);
+    if (end_unit > total_units) begin
+      end_unit = total_units;
+    end
+    datagram.next_unit = end_unit;
+    return piece(datagram, first_unit, end_unit, end_unit < total_units);
+  endfunction
+
+  // runs
+  task automatic run_random();
+    ingress_gap_percent = 25;
+    ingress_gap_max = 5;
+    ready_mode = 1;
+    ready_percent = 75;
+    random_traffic(220, 10, 1, 0);
+    wait_drained(60000, "random traffic");
+    check_counters("random traffic");
+    ready_percent = 50;
+    ingress_gap_percent = 0;
+    random_traffic(160, 12, 1, 1);
+    wait_drained(40000, "short fragments");
+    check_counters("short fragments");
+  endtask
+
+  task automatic run_backpressure();
+    ingress_gap_percent = 0;
+    ready_mode = 2;
+    random_traffic(140, 12, 1, 0);
+    ready_mode = 1;
+    ready_percent = 50;
+    random_traffic(80, 12, 1, 1);
+    ready_mode = 3;
+    random_traffic(80, 12, 1, 0);
+    ready_mode = 1;
+    ready_percent = 90;
+    wait_drained(80000, "back-pressure");
+    check_counters("back-pressure");
+  endtask
+
+  // the last one-beat fragments of eight datagrams, one in each slice, sent back to back
+  task automatic run_multislice();
+    datagram_item datagrams[SLICES];
+    int           order[SLICES];
+    int           patterns[4][SLICES];
+    int           last;
+    rsu_fragment  duplicate;
+    patterns[0] = '{6, 4, 2, 0, 7, 5, 3, 1};
+    patterns[1] = '{7, 6, 5, 4, 3, 2, 1, 0};
+    patterns[2] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    patterns[3] = '{6, 7, 4, 5, 2, 3, 0, 1};
+    ingress_gap_percent = 0;
+    ready_mode = 1;
+    ready_percent = 85;
+    for (int round = 0; round < 20; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        datagrams[s] = new_datagram(s, (round % 4 == 3) ? random_range(2500, 4096) : random_range(40, 600),
+                                    random_range(2, 5), 1'b1);
+      end
+
+      // the shortest fragment goes last, so that completions meet
+      for (int s = 0; s < SLICES; s++) begin
+        last = 0;
+        foreach (datagrams[s].fragments[f]) begin
+          if (datagrams[s].fragments[f].data.size() < datagrams[s].fragments[last].data.size()) begin
+            last = f;
+          end
+        end
+        datagrams[s].fragments.push_back(datagrams[s].fragments[last]);
+        datagrams[s].fragments.delete(last);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int f = 0; f < datagrams[s].fragments.size() - 1; f++) begin
+          send_fragment(datagrams[s].fragments[f]);
+        end
+      end
+      if (round < 12) begin
+        order = patterns[round % 4];
+      end else begin
+        for (int s = 0; s < SLICES; s++) begin
+          order[s] = s;
+        end
+        order.shuffle();
+      end
+      // duplicates in several slices while the drain is held
+      if (round % 4 == 3) begin
+        while (ingress_queue.size() > 0 || ingress_busy) begin
+          core_step();
+        end
+        ready_mode = 4;
+      end
+      for (int i = 0; i < SLICES; i++) begin
+        last = datagrams[order[i]].fragments.size() - 1;
+        send_fragment(datagrams[order[i]].fragments[last]);
+      end
+      if (round % 4 == 3) begin
+        for (int i = 0; i < SLICES; i++) begin
+          duplicate = copy_fragment(datagrams[order[i]].fragments[0]);
+          send_fragment(duplicate);
+        end
+        core_steps(120);
+        ready_mode = 1;
+      end
+      wait_drained(20000, $sformatf("multislice round %0d", round));
+    end
+    check_counters("multislice");
+  endtask
+
+  task automatic run_drain4k();
+    datagram_item big;
+    datagram_item others[$];
+    datagram_item datagram;
+    int           busy_slice;
+    rsu_fragment  fragment;
+    int           figure;
+    ingress_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 70;
+    random_traffic(40, 10, 1, 0);
+    wait_drained(30000, "drain4k warm-up");
+
+    // a 4096-byte datagram, then short unaligned fragments to six other contexts of its slice
+    busy_slice = random_range(0, SLICES - 1);
+    ingress_gap_percent = 0;
+    ready_mode = 0;
+    for (int i = 0; i < 6; i++) begin
+      others.push_back(new_datagram(busy_slice, random_range(500, 900), 1, 1'b0));
+    end
+    big = new_datagram(busy_slice, 4096, 3, 1'b1);
+    watched_key = {big.tunnel, big.ident};
+    random_traffic(10, 8, 2, 1);
+    foreach (big.fragments[i]) begin
+      send_fragment(big.fragments[i]);
+    end
+    while (others.size() > 0) begin
+      for (int i = others.size() - 1; i >= 0; i--) begin
+        fragment = next_piece(others[i]);
+        send_fragment(fragment);
+        if (!fragment.more) begin
+          others.delete(i);
+        end
+      end
+      while (ingress_queue.size() >= 4) begin
+        core_step();
+      end
+    end
+    wait_drained(40000, "drain4k");
+    if (watched_last_cycle < 0) begin
+      fail("the 4096-byte datagram never left the drain port");
+    end else begin
+      figure = int'(watched_last_cycle - watched_first_cycle + 1);
+      $display("FIGURE drain_cycles_4k %0d", figure);
+      if (figure > 170) begin
+        fail($sformatf("the 4096-byte datagram took %0d cycles from first to last beat, above 170", figure));
+      end
+    end
+    check_counters("drain4k");
+  endtask
+
+  // registers
+  task automatic check_reset_values(string what, bit counters = 1);
+    reg_expect(ADDR_CONTROL, 32'h0, what);
+    reg_expect(ADDR_BIST_STATUS, 32'h0, what);
+    reg_expect(ADDR_AGE_LIMIT, 32'd200, what);
+    reg_expect(ADDR_AGE_PRESCALE, 32'd1023, what);
+    for (int e = 0; e < EVENTS && counters; e++) begin
+      reg_expect(ADDR_COUNT_DONE + 8'(4 * e), 32'h0, what);
+    end
+  endtask
+
+  function automatic void model_bist_drop();
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s].bist_drop();
+    end
+  endfunction
+
+  task automatic wait_bist_done(int limit_cycles, logic [31:0] want, string what);
+    logic [31:0] status;
+    longint      start;
+    start = core_cycle;
+    forever begin
+      reg_read_word(ADDR_BIST_STATUS, status);
+      if (status[7:0] == 8'hFF) begin
+        if (status !== want) begin
+          fail($sformatf("%s: BIST_STATUS %h, expected %h", what, status, want));
+        end
+        return;
+      end
+      if (status[15:8] != 0) begin
+        fail($sformatf("%s: BIST_STATUS %h shows a failure", what, status));
+        return;
+      end
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: BIST_STATUS %h, not done after %0d core cycles", what, status, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    longint      start;
+    longint      done_base;
+    longint      out_base;
+    longint      out_before;
+    longint      queued_at_ack;
+    longint      done_end;
+    check_reset_values("reset value");
+
+    // read and write, through every value of reg_addr[1:0]
+    for (int i = 0; i < 6; i++) begin
+      pattern = random_word();
+      reg_write_word(ADDR_AGE_LIMIT | 8'(i % 4), pattern);
+      reg_expect(ADDR_AGE_LIMIT | 8'((i + 1) % 4), {24'h0, pattern[7:0]}, "AGE_LIMIT after a write");
+      value = random_word();
+      reg_write_word(ADDR_AGE_PRESCALE | 8'((i + 2) % 4), value);
+      reg_expect(ADDR_AGE_PRESCALE | 8'((i + 3) % 4), {16'h0, value[15:0]}, "AGE_PRESCALE after a write");
+      reg_expect(ADDR_AGE_LIMIT, {24'h0, pattern[7:0]}, "AGE_LIMIT kept over an AGE_PRESCALE write");
+    end
+    reg_write_word(ADDR_AGE_LIMIT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_AGE_LIMIT, 32'h0000_00FF, "AGE_LIMIT all ones");
+    reg_write_word(ADDR_AGE_PRESCALE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_AGE_PRESCALE, 32'h0000_FFFF, "AGE_PRESCALE all ones");
+    reg_write_word(ADDR_AGE_LIMIT, 32'h0000_0000);
+    reg_expect(ADDR_AGE_LIMIT, 32'h0000_0000, "AGE_LIMIT zero");
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFC);
+    reg_expect(ADDR_CONTROL, 32'h0000_0000, "CONTROL with bits 0 and 1 clear");
+    reg_write_word(ADDR_CONTROL | 8'h3, 32'h0000_0002);
+    reg_expect(ADDR_CONTROL | 8'h1, 32'h0000_0002, "CONTROL BIST_LOOP");
+    reg_write_word(ADDR_CONTROL, 32'h0000_0000);
+    reg_expect(ADDR_CONTROL, 32'h0000_0000, "CONTROL cleared");
+    reg_write_word(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS ignores writes");
+
+    // unmapped addresses read 0 and ignore writes
+    reg_write_word(ADDR_AGE_LIMIT, 32'd77);
+    reg_write_word(ADDR_AGE_PRESCALE, 32'd4321);
+    for (int address = 8'h28; address < 256; address += 4) begin
+      if (address[4:0] == 5'h00 || address[4:0] == 5'h08 || address[4:0] == 5'h0C || address[5:0] == 6'h30) begin
+        reg_write_word(8'(address), 32'hFFFF_FFFF);
+      end
+      reg_expect(8'(address | random_range(0, 3)), 32'h0, $sformatf("unmapped address %h", address));
+    end
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after unmapped writes");
+    reg_expect(ADDR_AGE_LIMIT, 32'd77, "AGE_LIMIT after unmapped writes");
+    reg_expect(ADDR_AGE_PRESCALE, 32'd4321, "AGE_PRESCALE after unmapped writes");
+    reg_expect(ADDR_BIST_STATUS, 32'h0, "no BIST start from an unmapped write");
+    reg_write_word(ADDR_AGE_LIMIT, 32'd200);
+    reg_write_word(ADDR_AGE_PRESCALE, 32'd1023);
+
+    // counters against the model, each cleared by a write
+    ready_mode = 1;
+    ready_percent = 80;
+    random_traffic(40, 8, 1, 1);
+    mixed_errors(6);
+    wait_drained(30000, "register traffic");
+    check_counters("counters");
+    for (int e = 0; e < EVENTS; e++) begin
+      clear_counter(e);
+    end
+    check_counters("counters cleared");
+    random_traffic(20, 8, 1, 1);
+    mixed_errors(4);
+    wait_drained(30000, "traffic after a clear");
+    check_counters("counting after a clear");
+
+    // a clear while completions keep coming
+    done_base = model_count(EVENT_DONE);
+    out_base = complete_packets_out;
+    out_before = out_base;
+    queued_at_ack = 0;
+    fork
+      begin
+        ingress_gap_percent = 0;
+        random_traffic(120, 12, 1, 1);
+      end
+      begin
+        core_steps(200);
+        out_before = complete_packets_out;
+        reg_write_word(ADDR_COUNT_DONE, 32'h0);
+        queued_at_ack = model_count(EVENT_DONE);
+      end
+    join
+    wait_drained(30000, "clear under traffic");
+    reg_read_word(ADDR_COUNT_DONE, value);
+    done_end = model_count(EVENT_DONE);
+    if (longint'(value) > done_end - done_base - (out_before - out_base) || longint'(value) < done_end - queued_at_ack) begin
+      fail($sformatf("COUNT_DONE %0d after a clear under traffic, expected %0d to %0d", value,
+                     done_end - queued_at_ack, done_end - done_base - (out_before - out_base)));
+    end
+    count_base[EVENT_DONE] = done_end - longint'(value);
+
+    // BIST_START pulses once and reads 0
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    start = core_cycle;
+    model_bist_drop();
+    reg_expect(ADDR_CONTROL, 32'h0, "BIST_START reads 0");
+    wait_bist_done(20000, 32'h0000_00FF, "BIST single pass");
+    if (core_cycle - start < 2560) begin
+      fail($sformatf("BIST pass done after %0d core cycles, fewer than 10 x 256", core_cycle - start));
+    end
+    for (int i = 0; i < 6; i++) begin
+      core_steps(500);
+      reg_expect(ADDR_BIST_STATUS, 32'h0000_00FF, "BIST done held with no new start");
+    end
+    reg_write_word(ADDR_CONTROL, 32'h2);
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    core_steps(300);
+    reg_expect(ADDR_BIST_STATUS, 32'h0000_00FF, "no BIST start without BIST_START");
+
+    // a start while traffic flows: slices finish their fragment, hold, then run BIST
+    fork
+      begin
+        ready_mode = 1;
+        ready_percent = 60;
+        whole_datagrams(150);
+      end
+      begin
+        core_steps(150);
+        reg_write_word(ADDR_CONTROL, 32'h1);
+        reg_expect(ADDR_BIST_STATUS, 32'h0, "BIST done falls at a new start");
+      end
+    join
+    wait_bist_done(20000, 32'h0000_00FF, "BIST pass under traffic");
+    model_bist_drop();
+    wait_drained(30000, "traffic around BIST");
+    check_counters("after BIST");
+  endtask
+
+  // overlaps, length errors, duplicates held by out_tready and a datagram over 4 KB
+  task automatic mixed_errors(int rounds);
+    datagram_item datagram;
+    rsu_fragment  fragment;
+    int           slice;
+    int           kind;
+    int           saved_mode;
+    for (int r = 0; r < rounds; r++) begin
+      slice = random_range(0, SLICES - 1);
+      if (slice_room(slice) <= 2) begin
+        continue;
+      end
+      kind = r % 6;
+      datagram = new_datagram(slice, random_range(64, 1200), random_range(2, 5), 1'b1);
+      case (kind)
+
+        // overlap with a stored fragment, the overlapping one last
+        0: begin
+          for (int f = 0; f < datagram.fragments.size() - 1; f++) begin
+            send_fragment(datagram.fragments[f]);
+          end
+          fragment = copy_fragment(datagram.fragments[0]);
+          if (fragment.data.size() > 8) begin
+            fragment.offset = fragment.offset + 1;
+            fragment.data = new[fragment.data.size() - 8](fragment.data);
+          end
+          send_fragment(fragment);
+        end
+
+        // a fragment with more set whose length is not a multiple of 8
+        1: begin
+          send_fragment(datagram.fragments[0]);
+          fragment = piece(datagram, (datagram.total + 7) / 8 - 1, (datagram.total + 7) / 8, 1'b1);
+          if (fragment.data.size() % 8 == 0) begin
+            fragment.data = new[fragment.data.size() - 3](fragment.data);
+          end
+          if (fragment.offset != datagram.fragments[0].offset) begin
+            send_fragment(fragment);
+          end
+        end
+
+        // two totals that differ
+        2: begin
+          fragment = piece(datagram, 0, 1, 1'b0);
+          fragment.data = new[5](fragment.data);
+          send_fragment(piece(datagram, 2, 3, 1'b0));
+          send_fragment(fragment);
+        end
+
+        // a range beyond the total, before and after the total is known
+        3: begin
+          send_fragment(piece(datagram, 4, 6, 1'b1));
+          send_fragment(piece(datagram, 0, 2, 1'b0));
+        end
+
+        // duplicates of a complete datagram while its drain is held
+        4: begin
+          saved_mode = ready_mode;
+          wait_drained(20000, "before a duplicate");
+          datagram = new_datagram(slice, random_range(2048, 4096), random_range(1, 4), 1'b1);
+          ready_mode = 4;
+          foreach (datagram.fragments[f]) begin
+            send_fragment(datagram.fragments[f]);
+          end
+          send_fragment(copy_fragment(datagram.fragments[0]));
+          send_fragment(copy_fragment(datagram.fragments[datagram.fragments.size() - 1]));
+          while (ingress_queue.size() > 0 || ingress_busy) begin
+            core_step();
+          end
+          core_steps(40);
+          ready_mode = saved_mode;
+        end
+
+        // a datagram over 4 KB
+        default: begin
+          datagram = new_datagram(slice, random_range(4100, 7000), random_range(3, 6), 1'b1);
+          foreach (datagram.fragments[f]) begin
+            send_fragment(datagram.fragments[f]);
+          end
+        end
+      endcase
+    end
+  endtask
+
+  task automatic run_errors();
+    rsu_fragment  first;
+    rsu_fragment  second;
+    datagram_item datagram;
+    ingress_gap_percent = 15;
+    ready_mode = 1;
+    ready_percent = 70;
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(12, 6, 3, 0);
+      mixed_errors(12);
+
+      // back-to-back one-beat fragments that overlap
+      datagram = new_datagram(random_range(0, SLICES - 1), random_range(40, 300), 1, 1'b0);
+      first = piece(datagram, 0, 3, 1'b1);
+      second = piece(datagram, 2, 4, 1'b1);
+      ingress_gap_percent = 0;
+      send_fragment(first);
+      send_fragment(second);
+      wait_drained(30000, $sformatf("errors round %0d", round));
+      ingress_gap_percent = 15;
+    end
+    check_counters("errors");
+  endtask
+
+  // slow path: datagrams over 4 KB, too many ranges and no free context
+  task automatic run_slowpath();
+    datagram_item datagram;
+    datagram_item open_ones[$];
+    rsu_fragment  fragment;
+    int           slice;
+    int           units;
+    ingress_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 75;
+
+    for (int round = 0; round < 8; round++) begin
+      slice = round;
+
+      // over 4 KB in random order
+      datagram = new_datagram(slice, random_range(4097, 8000), random_range(2, 7), 1'b1);
+      foreach (datagram.fragments[f]) begin
+        send_fragment(datagram.fragments[f]);
+      end
+
+      // nine separate ranges, more than the table holds, then the rest
+      datagram = new_datagram(slice, random_range(300, 600), 1, 1'b0);
+      units = (datagram.total + 7) / 8;
+      for (int i = 0; i < 9; i++) begin
+        send_fragment(piece(datagram, 2 * i, 2 * i + 1, 1'b1));
+      end
+      send_fragment(piece(datagram, 1, 2, 1'b1));
+      send_fragment(piece(datagram, 20, units, 1'b0));
+
+      // every context open, then a new key is forwarded whole
+      wait_drained(20000, "slow path");
+      open_ones.delete();
+      while (slice_models[slice].free_contexts() > 0) begin
+        datagram = new_datagram(slice, random_range(64, 700), random_range(2, 4), 1'b1);
+        send_fragment(datagram.fragments[0]);
+        datagram.next_fragment = 1;
+        open_ones.push_back(datagram);
+      end
+      datagram = new_datagram(slice, random_range(64, 700), 3, 1'b1);
+      send_fragment(datagram.fragments[0]);
+      send_fragment(datagram.fragments[1]);
+      foreach (open_ones[i]) begin
+        for (int f = 1; f < open_ones[i].fragments.size(); f++) begin
+          send_fragment(open_ones[i].fragments[f]);
+        end
+      end
+      wait_drained(20000, $sformatf("no free context in slice %0d", slice));
+
+      // the freed contexts take a new datagram again
+      random_traffic(6, 4, 0, 0);
+      wait_drained(20000, "after the slow path");
+    end
+    check_counters("slow path");
+  endtask
+
+  // aging: stale contexts are flushed between limit and limit + 1 tick periods after the last key match
+  task automatic run_aging();
+    datagram_item datagram;
+    logic [47:0]  keys[$];
+    int           limit;
+    int           prescale;
+    longint       delta;
+    longint       low;
+    longint       high;
+    int           flush_beats;
+    ingress_gap_percent = 0;
+    ready_mode = 0;
+    limit = 3;
+    prescale = 255;
+    reg_write_word(ADDR_AGE_PRESCALE, prescale);
+    reg_write_word(ADDR_AGE_LIMIT, limit);
+    model_age_limit = limit;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s].set_age_limit(limit);
+    end
+    core_steps(1100);
+
+    for (int round = 0; round < 2; round++) begin
+      keys.delete();
+      flush_first_cycle.delete();
+      for (int i = 0; i < 12; i++) begin
+        datagram = new_datagram(random_range(0, SLICES - 1), random_range(64, 500), random_range(3, 5), 1'b1);
+        for (int f = 0; f < datagram.fragments.size() - 1; f++) begin
+          send_fragment(datagram.fragments[f]);
+        end
+        keys.push_back({datagram.tunnel, datagram.ident});
+      end
+      random_traffic(10, 6, 2, 1);
+      for (int t = 0; t <= limit + 1; t++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          slice_models[s].age_tick();
+        end
+      end
+      flush_beats = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (slice_models[s].expected[p]) begin
+          flush_beats += slice_models[s].expected[p].data.size();
+        end
+      end
+      wait_drained(6000, $sformatf("aging round %0d", round));
+      low = longint'(limit) * (prescale + 1);
+      high = longint'(limit + 1) * (prescale + 1) + 8 + 60 + flush_beats;
+      foreach (keys[i]) begin
+        if (!flush_first_cycle.exists(keys[i]) || !first_beat_cycle.exists(keys[i])) begin
+          continue;
+        end
+        delta = flush_first_cycle[keys[i]] - first_beat_cycle[keys[i]];
+        if (delta < low || delta > high) begin
+          fail($sformatf("key %h aged %0d cycles after its last fragment, expected %0d to %0d", keys[i], delta, low, high));
+        end
+      end
+    end
+    check_counters("aging");
+
+    // limit 0 never ages, then a limit again flushes what was left
+    reg_write_word(ADDR_AGE_LIMIT, 0);
+    model_age_limit = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s].set_age_limit(0);
+    end
+    reg_write_word(ADDR_AGE_PRESCALE, 0);
+    for (int i = 0; i < 10; i++) begin
+      datagram = new_datagram(random_range(0, SLICES - 1), random_range(64, 500), 3, 1'b1);
+      send_fragment(datagram.fragments[0]);
+    end
+    for (int t = 0; t < 300; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        slice_models[s].age_tick();
+      end
+    end
+    wait_drained(3000, "aging disabled");
+    core_steps(600);
+    reg_write_word(ADDR_AGE_LIMIT, 2);
+    model_age_limit = 2;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s].set_age_limit(2);
+    end
+    wait_drained(3000, "aging enabled again");
+    check_counters("aging again");
+  endtask
+
+  // power workload: memory BIST looping in all slices
+  task automatic run_virus();
+    logic [31:0] status;
+    longint      start;
+    longint      held_out;
+    datagram_item datagram;
+    ready_mode = 1;
+    ready_percent = 85;
+    random_traffic(24, 8, 1, 0);
+    wait_drained(30000, "traffic before BIST");
+    reg_write_word(ADDR_CONTROL, 32'h3);
+    model_bist_drop();
+    start = core_cycle;
+    core_steps(100);
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    for (int i = 0; i < 12; i++) begin
+      datagram = new_datagram(i % SLICES, random_range(1, 200), 1, 1'b0);
+      send_fragment(datagram.fragments[0]);
+    end
+    core_steps(300);
+    held_out = complete_packets_out;
+    while (core_cycle - start < 4000) begin
+      reg_read_word(ADDR_BIST_STATUS, status);
+      if (status !== 32'h0) begin
+        fail($sformatf("BIST_STATUS %h while BIST loops", status));
+      end
+    end
+    if (complete_packets_out != held_out) begin
+      fail($sformatf("%0d datagrams left the drain port while BIST ran", complete_packets_out - held_out));
+    end
+    reg_expect(ADDR_CONTROL, 32'h2, "CONTROL while BIST loops");
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    wait_bist_done(12000, 32'h0000_00FF, "virus");
+    random_traffic(24, 8, 1, 0);
+    wait_drained(30000, "traffic after BIST");
+    check_counters("virus");
+  endtask
+
+  // resets
+  task automatic write_checked(logic [7:0] addr, logic [31:0] data, logic [31:0] readback, string what);
+    reg_write_word(addr, data);
+    reg_expect(addr, readback, what);
+  endtask
+
+  // traffic that a core reset may cut, then traffic that must pass whole after it
+  task automatic traffic_across_core_reset(int before_cycles);
+    datagram_item datagram;
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(400, 10, 1, 0);
+      begin
+        core_steps(before_cycles);
+        traffic_stop = 1'b1;
+        core_reset_assert();
+        #(reset_min_ns() - 5.0);
+
+        // fragments wait at the ingress from the first cycle after the release
+        for (int i = 0; i < 4; i++) begin
+          datagram = new_datagram(random_range(0, SLICES - 1), random_range(1, 300), 1, 1'b0);
+          send_fragment(datagram.fragments[0]);
+        end
+        #(5.0);
+        clear_of_edges();
+        core_rst_n = 1'b1;
+        fork
+          check_ready_after_reset();
+        join_none
+      end
+    join
+    traffic_stop = 1'b0;
+    random_traffic(20, 8, 1, 0);
+    wait_drained(20000, "traffic after a core reset");
+    check_counters("after a core reset");
+  endtask
+
+  // one register request with a reset placed `offset_ns` after reg_req rises
+  task automatic request_across_reset(int which, real offset_ns, bit write, bit hold_through, string what);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] got;
+    logic [31:0] final_value;
+    logic [31:0] readback;
+    bit          completed;
+    realtime     assert_time;
+    realtime     release_time;
+    realtime     ack_time;
+    old_value = 32'(random_range(1, 250));
+    if (old_value == 200) begin
+      old_value = 201;
+    end
+    new_value = 32'(random_range(1, 250));
+    if (new_value == old_value || new_value == 200) begin
+      new_value = old_value ^ 32'h80;
+    end
+    reg_write_word(ADDR_AGE_LIMIT, old_value);
+    reg_ack_rise_time = -1.0;
+    assert_time = 0.0;
+    release_time = 0.0;
+    fork
+      begin
+        if (offset_ns < 0.0) begin
+          #(-offset_ns);
+        end
+        reg_access(write, ADDR_AGE_LIMIT, new_value, got, completed, 0, hold_through);
+      end
+      begin
+        if (offset_ns >= 0.0) begin
+          @(posedge reg_req);
+          #(offset_ns);
+        end
+        clear_of_edges();
+        assert_time = $realtime;
+        if (which != 1) begin
+          core_reset_assert();
+        end
+        if (which != 0) begin
+          reg_rst_n = 1'b0;
+        end
+        #(reset_min_ns());
+        clear_of_edges();
+        release_time = $realtime;
+        core_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    ack_time = reg_ack_rise_time;
+
+    // a read in the first reg_clk cycle after the reset
+    reg_read_word(ADDR_AGE_LIMIT, readback);
+    reg_read_word(ADDR_AGE_LIMIT, final_value);
+    if (readback !== final_value) begin
+      fail($sformatf("%s: first read after the reset gave %0d, the next %0d", what, readback, final_value));
+    end
+    if (which == 1) begin
+
+      // register reset alone: the core keeps its values and the request ran once or not at all
+      if (!write && completed && got !== old_value) begin
+        fail($sformatf("%s: read across a register reset returned %0d, expected %0d", what, got, old_value));
+      end
+      if (hold_through && write && final_value !== new_value) begin
+        fail($sformatf("%s: a request held through the register reset left AGE_LIMIT %0d, expected %0d", what, final_value, new_value));
+      end else if (write && final_value !== old_value && final_value !== new_value) begin
+        fail($sformatf("%s: AGE_LIMIT %0d after a register reset, expected %0d or %0d", what, final_value, old_value, new_value));
+      end else if (!write && final_value !== old_value) begin
+        fail($sformatf("%s: AGE_LIMIT %0d after a read across a register reset, expected %0d", what, final_value, old_value));
+      end
+    end else begin
+
+      // core reset: executed again only if reg_ack had not risen by the release
+      if (!completed) begin
+        if (which == 0) begin
+          fail($sformatf("%s: the request never completed", what));
+        end
+      end else if (ack_time >= 0.0 && ack_time < release_time) begin
+        if (final_value !== 32'd200) begin
+          fail($sformatf("%s: reg_ack rose at %0t before the core reset ended at %0t, yet AGE_LIMIT is %0d, expected 200",
+                         what, ack_time, release_time, final_value));
+        end
+        if (!write && got !== old_value) begin
+          fail($sformatf("%s: read acknowledged before the reset ended returned %0d, expected %0d", what, got, old_value));
+        end
+      end else begin
+        if (write && final_value !== new_value) begin
+          fail($sformatf("%s: reg_ack rose at %0t after the core reset (%0t to %0t), yet AGE_LIMIT is %0d, expected %0d",
+                         what, ack_time, assert_time, release_time, final_value, new_value));
+        end
+        if (!write && (got !== 32'd200 || final_value !== 32'd200)) begin
+          fail($sformatf("%s: read acknowledged at %0t after the core reset (%0t to %0t) returned %0d, expected 200",
+                         what, ack_time, assert_time, release_time, got));
+        end
+      end
+    end
+    model_age_limit = final_value;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          completed;
+    real         offset;
+    ingress_gap_percent = 20;
+    ready_mode = 1;
+    ready_percent = 70;
+
+    // each reset alone in mid-traffic, from a random state
+    write_checked(ADDR_AGE_LIMIT, 32'd91, 32'd91, "state before reset");
+    write_checked(ADDR_AGE_PRESCALE, 32'd3000, 32'd3000, "state before reset");
+    write_checked(ADDR_CONTROL, 32'h2, 32'h2, "state before reset");
+    traffic_across_core_reset(random_range(300, 900));
+    check_reset_values("after a core reset in traffic", 1'b0);
+    write_checked(ADDR_AGE_LIMIT, 32'd45, 32'd45, "state before a register reset");
+    fork
+      random_traffic(60, 10, 1, 0);
+      begin
+        core_steps(400);
+        reg_reset_pulse(reset_min_ns());
+        reg_expect(ADDR_AGE_LIMIT, 32'd45, "AGE_LIMIT kept over a register reset");
+      end
+    join
+    wait_drained(30000, "traffic across a register reset");
+    check_counters("traffic across a register reset");
+    reg_write_word(ADDR_AGE_LIMIT, 32'd200);
+
+    // a core reset while BIST loops stops it
+    reg_write_word(ADDR_CONTROL, 32'h3);
+    core_steps(500);
+    traffic_across_core_reset(200);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset during BIST");
+    core_steps(3000);
+    reg_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset during BIST");
+
+    // acknowledged BIST start held high across a core reset is not executed again
+    for (int variant = 0; variant < 4; variant++) begin
+      fork
+        reg_access(1'b1, ADDR_CONTROL, (variant % 2 == 0) ? 32'h3 : 32'h1, value, completed, 12);
+        begin
+          @(posedge reg_ack);
+          #(0.5 + 3.3 * variant);
+          core_reset_pulse(reset_min_ns());
+        end
+      join
+      if (!completed) begin
+        fail("BIST start across a core reset did not complete");
+      end
+      reg_expect(ADDR_CONTROL, 32'h0, $sformatf("CONTROL after an acknowledged start and a core reset, variant %0d", variant));
+      core_steps(3200);
+      reg_expect(ADDR_BIST_STATUS, 32'h0, $sformatf("no BIST run after an acknowledged start and a core reset, variant %0d", variant));
+      random_traffic(8, 6, 1, 1);
+      wait_drained(20000, "traffic after the acknowledged start");
+    end
+
+    // a reset in each core_clk cycle of a register transfer, core reset alone
+    offset = -reset_min_ns() + 2.0;
+    for (int step = 0; offset < 75.0; step++) begin
+      request_across_reset(0, offset, step % 3 != 2, 1'b0, $sformatf("core reset at %0.2f ns", offset));
+      offset = offset + core_period_ns * ((offset < -10.0) ? 5.0 : 1.0);
+    end
+
+    // register reset alone, at steps across a transfer
+    for (real reg_offset = 0.3; reg_offset < 70.0; reg_offset = reg_offset + 4.3) begin
+      request_across_reset(1, reg_offset, random_chance(70), 1'b0, $sformatf("register reset at %0.2f ns", reg_offset));
+    end
+    for (real reg_offset = 1.1; reg_offset < 60.0; reg_offset = reg_offset + 10.7) begin
+      request_across_reset(1, reg_offset, 1'b1, 1'b1, $sformatf("register reset under a held request at %0.2f ns", reg_offset));
+    end
+
+    // both together
+    for (real both_offset = -20.0; both_offset < 70.0; both_offset = both_offset + 9.3) begin
+      request_across_reset(2, both_offset, 1'b1, 1'b1, $sformatf("both resets at %0.2f ns", both_offset));
+    end
+
+    // both together in mid-traffic, released in either order
+    for (int order = 0; order < 2; order++) begin
+      traffic_stop = 1'b0;
+      fork
+        random_traffic(300, 10, 1, 0);
+        begin
+          core_steps(random_range(200, 500));
+          traffic_stop = 1'b1;
+          reg_rst_n = 1'b0;
+          core_reset_assert();
+          #(reset_min_ns());
+          clear_of_edges();
+          if (order == 0) begin
+            core_rst_n = 1'b1;
+          end else begin
+            reg_rst_n = 1'b1;
+          end
+          #(7.7);
+          clear_of_edges();
+          core_rst_n = 1'b1;
+          reg_rst_n = 1'b1;
+        end
+      join
+      traffic_stop = 1'b0;
+      check_reset_values($sformatf("after both resets, order %0d", order), 1'b0);
+      random_traffic(30, 8, 1, 0);
+      wait_drained(20000, "traffic after both resets");
+      check_counters("after both resets");
+    end
+  endtask
+
+  // main sequence
+  initial begin
+    int unsigned seed;
+    $timeformat(-9, 2, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    seed = 1;
+    foreach (test_name[i]) begin
+      seed = seed * 31 + int'(test_name[i]);
+    end
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ {32'h0, seed};
+    repeat (8) void'(random_word());
+    reg_phase_ns = 1.0 + real'(seed % 7000) / 1000.0;
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s] = new();
+    end
+    model_reset();
+    for (int e = 0; e < EVENTS; e++) begin
+      count_base[e] = 0;
+    end
+    fork
+      ingress_process();
+      drain_process();
+    join_none
+    #(reset_min_ns() + 13.7);
+    clear_of_edges();
+    core_rst_n = 1'b1;
+    #(2.9);
+    clear_of_edges();
+    reg_rst_n = 1'b1;
+    core_steps(20);
+    case (test_name)
+      "random": run_random();
+      "backpressure": run_backpressure();
+      "multislice": run_multislice();
+      "drain4k": run_drain4k();
+      "registers": run_registers();
+      "virus": run_virus();
+      "resets": run_resets();
+      "errors": run_errors();
+      "slowpath": run_slowpath();
+      "aging": run_aging();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s: %0d packets and %0d beats checked, %0d beats sent, %0d core cycles",
+             test_name, packets_checked, beats_checked, beats_sent, core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  end
+
+  // watchdog, about twice the run's own length
+  initial begin
+    string name;
+    name = "random";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "drain4k": watchdog_ns = 10000.0;
+      "virus", "aging": watchdog_ns = 20000.0;
+      "random", "slowpath", "multislice": watchdog_ns = 30000.0;
+      "backpressure", "errors", "registers": watchdog_ns = 40000.0;
+      default: watchdog_ns = 120000.0;
+    endcase
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    $display("BENCH FAIL %s: watchdog at %0t", test_name, $realtime);
+    $finish;
+  end
+
+endmodule
