@@ -596,10 +596,14 @@ Ports around reset
    * - ``reg_ack``
      - Low whenever ``reg_rst_n`` is low. A core reset does not change it.
    * - ``reg_req``
-     - Not taken while ``reg_rst_n`` is low. A request that is high when the
-       reset ends is taken as a new request once the ``reg_clk`` side has left
-       reset, at the third ``reg_clk`` edge after the release at the latest. It
-       is executed once the core has also left reset.
+     - Not taken while ``reg_rst_n`` is low. A request whose ``reg_ack`` had
+       not risen when ``reg_rst_n`` fell, and whose ``reg_req`` is still high
+       when the reset ends, is taken again as a new request, so it may be
+       executed twice. A request whose ``reg_ack`` had risen is not taken again
+       until ``reg_req`` has fallen. A request raised during the reset is taken
+       in the same way as one that was not acknowledged. The ``reg_clk`` side
+       takes it at the third ``reg_clk`` edge after the release at the latest,
+       and it is executed once the core has also left reset.
 
 
 Concurrent requests
@@ -663,9 +667,14 @@ must accept either.
        executed again. A request whose ``reg_ack`` had not risen is executed
        after the core reset ends, even if the core had executed it before.
    * - a register request across a register reset
-     - A request not yet acknowledged is executed once or not at all, and
-       ``reg_ack`` does not rise for it. An acknowledged request loses only
-       its ``reg_ack``.
+     - ``reg_ack`` is low while ``reg_rst_n`` is low. A request whose
+       ``reg_ack`` had not risen when ``reg_rst_n`` fell, and whose ``reg_req``
+       is still high when the reset ends, is taken again as a new request. It
+       may then be executed twice, once before the reset and once after it,
+       and ``reg_ack`` rises for the second execution. Such a request that is
+       withdrawn during the reset is executed once or not at all. A request
+       whose ``reg_ack`` had risen loses its ``reg_ack`` and is not taken
+       again until ``reg_req`` has fallen.
    * - a BIST start while traffic flows
      - Each slice stops taking beats at the next fragment boundary, which
        stalls the ingress. Packets already queued leave first, then open and

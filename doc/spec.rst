@@ -189,7 +189,11 @@ Drain
 ~~~~~
 
 Drain and flush jobs wait in the completion queue in the order in which they
-were issued, and the drain engine runs one job at a time. A fragment part
+were issued, and the drain engine runs one job at a time. Drain jobs are issued
+in the order in which their datagrams completed. A completion that finds the
+job register busy, or earlier completions still waiting, puts its context
+index into an eight-entry queue, and the queue is served before any flush
+job. A fragment part
 being forwarded (see `Slow path`_) goes ahead of all jobs still
 waiting, and the slice output changes source only between packets. A draining
 context is freed when the last read of its job has been issued to the macros.
@@ -343,6 +347,17 @@ after it. No register has a read side effect, and each write sets a
 value or clears a counter. A write executed twice across a core reset is
 therefore harmless. A BIST start executed before the reset is stopped by the
 reset itself.
+
+A register reset clears the ``reg_clk`` side at once, and ``reg_ack`` is low
+while ``reg_rst_n`` is low. At the first ``reg_clk`` edge of the reset the side
+notes whether ``reg_ack`` had risen for the request in progress. A request that
+had not been acknowledged, and whose ``reg_req`` is still high when the reset
+ends, is taken again as a new request. The core may have executed it before
+the reset, so it can be executed twice. A repeated write leaves the same value,
+a repeated counter clear also drops the events counted between the two
+executions, and a repeated BIST start runs BIST again if the first run has
+ended. A request whose ``reg_ack`` had risen is not taken again until
+``reg_req`` has fallen.
 
 
 Pipeline and latency
@@ -498,11 +513,13 @@ registers it once more before use. Both clocks must run during either reset.
        left reset, and an acknowledged request keeps ``reg_ack`` high until
        ``reg_req`` falls.
    * - ``reg_rst_n`` alone
-     - The ``reg_clk`` side returns to idle. ``reg_ack`` is low, an open request
-       is abandoned, and no request is taken while the reset is active. The core
-       side sees the crossing request fall and lowers its acknowledge. An
-       abandoned request has been executed once or not at all. Traffic, contexts
-       and register values are not affected.
+     - The ``reg_clk`` side returns to idle, ``reg_ack`` is low, and no request
+       is taken while the reset is active. The core side sees the crossing
+       request fall and lowers its acknowledge. A request that had not been
+       acknowledged on ``reg_ack`` when the reset started has been executed
+       once or not at all. If its ``reg_req`` is still high when the reset
+       ends, it is taken again as a new request and can therefore be executed
+       twice. Traffic, contexts and register values are not affected.
    * - both together
      - Both effects apply. The resets may be released in either order. A request
        taken by the ``reg_clk`` side before the core has left reset waits and is

@@ -717,7 +717,9 @@ package rsu_model_pkg;
     function rsu_packet take_match(rsu_packet observed, output string reason);
       int first_complete;
       int candidate;
+      rsu_packet nearest;
       reason = "";
+      nearest = null;
       if (!observed.slow) begin
         first_complete = -1;
         foreach (expected[i]) begin
@@ -771,11 +773,15 @@ package rsu_model_pkg;
           end
         end
       end
-      if (candidate < 0) begin
-        reason = "no slow-path packet of this key is expected";
-        return null;
+      // a local handle, since Verilator may evaluate the message before the test
+      if (candidate >= 0) begin
+        nearest = expected[candidate];
       end
-      reason = {"nearest ", expected[candidate].header(), ":", expected[candidate].differences(observed)};
+      if (nearest == null) begin
+        reason = "no slow-path packet of this key is expected";
+      end else begin
+        reason = {"nearest ", nearest.header(), ":", nearest.differences(observed)};
+      end
       return null;
     endfunction
   endclass
