@@ -49,6 +49,23 @@ module rsu_range_table #(
   logic                         own_equal_table;
   logic                         own_equal_ahead;
 
+  logic [RANGES-1:0]            table_valid;
+  logic [RANGES-1:0]            table_overlap;
+  logic [RANGES-1:0]            table_left;
+  logic [RANGES-1:0]            table_right;
+  logic [RANGES-1:0]            table_beyond;
+  logic [RANGES-1:0]            table_zero;
+  logic [RANGES-1:0]            table_equal_table;
+  logic [RANGES-1:0]            table_equal_ahead;
+  logic [RANGES-1:0]            forward_valid;
+  logic [RANGES-1:0]            forward_overlap;
+  logic [RANGES-1:0]            forward_left;
+  logic [RANGES-1:0]            forward_right;
+  logic [RANGES-1:0]            forward_beyond;
+  logic [RANGES-1:0]            forward_zero;
+  logic [RANGES-1:0]            forward_equal_table;
+  logic [RANGES-1:0]            forward_equal_ahead;
+
   // per variant: 0 is the table as registered, 1 adds the merge of the fragment ahead
   logic [1:0][RANGES-1:0]       valid_variant;
   logic [1:0][RANGES-1:0]       overlap_variant;
@@ -126,14 +143,14 @@ module rsu_range_table #(
 
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
-      valid_variant[0][i] = compare_valid[i];
-      overlap_variant[0][i] = compare_valid[i] && compare_start < compare_entry_end[i] && {1'b0, compare_entry_start[i]} < compare_end;
-      left_variant[0][i] = compare_valid[i] && compare_entry_end[i] == compare_start;
-      right_variant[0][i] = compare_valid[i] && {1'b0, compare_entry_start[i]} == compare_end;
-      beyond_variant[0][i] = compare_valid[i] && compare_entry_end[i] > compare_end;
-      zero_variant[0][i] = compare_zero[i];
-      equal_table_variant[0][i] = compare_entry_end[i] == compare_units_table;
-      equal_ahead_variant[0][i] = compare_entry_end[i] == compare_units_ahead;
+      table_valid[i] = compare_valid[i];
+      table_overlap[i] = compare_valid[i] && compare_start < compare_entry_end[i] && {1'b0, compare_entry_start[i]} < compare_end;
+      table_left[i] = compare_valid[i] && compare_entry_end[i] == compare_start;
+      table_right[i] = compare_valid[i] && {1'b0, compare_entry_start[i]} == compare_end;
+      table_beyond[i] = compare_valid[i] && compare_entry_end[i] > compare_end;
+      table_zero[i] = compare_zero[i];
+      table_equal_table[i] = compare_entry_end[i] == compare_units_table;
+      table_equal_ahead[i] = compare_entry_end[i] == compare_units_ahead;
     end
   end
 
@@ -155,35 +172,47 @@ module rsu_range_table #(
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
       if (ahead_freed[i]) begin
-        valid_variant[1][i] = 1'b0;
-        overlap_variant[1][i] = 1'b0;
-        left_variant[1][i] = 1'b0;
-        right_variant[1][i] = 1'b0;
-        beyond_variant[1][i] = 1'b0;
-        zero_variant[1][i] = 1'b0;
-        equal_table_variant[1][i] = 1'b0;
-        equal_ahead_variant[1][i] = 1'b0;
+        forward_valid[i] = 1'b0;
+        forward_overlap[i] = 1'b0;
+        forward_left[i] = 1'b0;
+        forward_right[i] = 1'b0;
+        forward_beyond[i] = 1'b0;
+        forward_zero[i] = 1'b0;
+        forward_equal_table[i] = 1'b0;
+        forward_equal_ahead[i] = 1'b0;
       end else if (ahead_target[i]) begin
-        valid_variant[1][i] = 1'b1;
-        overlap_variant[1][i] = ahead_overlap || |(overlap_variant[0] & ahead_mask);
-        left_variant[1][i] = merge_right ? |(left_variant[0] & hit_right) : ahead_left;
-        right_variant[1][i] = merge_left ? |(right_variant[0] & hit_left) : ahead_right;
-        beyond_variant[1][i] = merge_right ? |(beyond_variant[0] & hit_right) : ahead_beyond;
-        zero_variant[1][i] = merge_left ? |(zero_variant[0] & hit_left) : ahead_zero;
-        equal_table_variant[1][i] = merge_right ? |(equal_table_variant[0] & hit_right) : ahead_equal_table;
-        equal_ahead_variant[1][i] = merge_right ? |(equal_ahead_variant[0] & hit_right) : ahead_equal_ahead;
+        forward_valid[i] = 1'b1;
+        forward_overlap[i] = ahead_overlap || |(table_overlap & ahead_mask);
+        forward_left[i] = merge_right ? |(table_left & hit_right) : ahead_left;
+        forward_right[i] = merge_left ? |(table_right & hit_left) : ahead_right;
+        forward_beyond[i] = merge_right ? |(table_beyond & hit_right) : ahead_beyond;
+        forward_zero[i] = merge_left ? |(table_zero & hit_left) : ahead_zero;
+        forward_equal_table[i] = merge_right ? |(table_equal_table & hit_right) : ahead_equal_table;
+        forward_equal_ahead[i] = merge_right ? |(table_equal_ahead & hit_right) : ahead_equal_ahead;
       end else begin
-        valid_variant[1][i] = valid_variant[0][i];
-        overlap_variant[1][i] = overlap_variant[0][i];
-        left_variant[1][i] = left_variant[0][i];
-        right_variant[1][i] = right_variant[0][i];
-        beyond_variant[1][i] = beyond_variant[0][i];
-        zero_variant[1][i] = zero_variant[0][i];
-        equal_table_variant[1][i] = equal_table_variant[0][i];
-        equal_ahead_variant[1][i] = equal_ahead_variant[0][i];
+        forward_valid[i] = table_valid[i];
+        forward_overlap[i] = table_overlap[i];
+        forward_left[i] = table_left[i];
+        forward_right[i] = table_right[i];
+        forward_beyond[i] = table_beyond[i];
+        forward_zero[i] = table_zero[i];
+        forward_equal_table[i] = table_equal_table[i];
+        forward_equal_ahead[i] = table_equal_ahead[i];
       end
     end
   end
+
+  // Keep one driver per variant array. Verilator orders a packed array as a single
+  // variable, so two blocks writing its halves, one reading the other's, can run in
+  // the wrong order (seen with line coverage on).
+  assign valid_variant = {forward_valid, table_valid};
+  assign overlap_variant = {forward_overlap, table_overlap};
+  assign left_variant = {forward_left, table_left};
+  assign right_variant = {forward_right, table_right};
+  assign beyond_variant = {forward_beyond, table_beyond};
+  assign zero_variant = {forward_zero, table_zero};
+  assign equal_table_variant = {forward_equal_table, table_equal_table};
+  assign equal_ahead_variant = {forward_equal_ahead, table_equal_ahead};
 
   // merged range and coverage for each variant
   always_comb begin
