@@ -46,7 +46,7 @@ set scan_in_ports [get_ports {scan_en scan_in*}]
 set scan_out_ports [get_ports {scan_out*}]
 
 set_load 1.0 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -583,14 +583,14 @@ Ports around reset
    * - port
      - behaviour
    * - ``in_tready``
-     - Low whenever ``core_rst_n`` is low, and after the release until the top
-       and all slices have left reset. It rises no later than 16 ``core_clk``
-       cycles after ``core_rst_n`` rises. A beat presented in the first cycle
-       after the release waits for it and is taken as the first beat of a
-       fragment.
+     - Low from the first ``core_clk`` edge after ``core_rst_n`` falls. A beat
+       transferred at that edge is discarded with the rest of the traffic in
+       flight. It rises at the third ``core_clk`` edge after ``core_rst_n``
+       rises. Beats taken before their slice has left reset wait in the spine.
    * - ``out_tvalid``
-     - Low whenever ``core_rst_n`` is low. A packet cut by a core reset has no
-       last beat. After the release only new packets are sent.
+     - Low from the first ``core_clk`` edge after ``core_rst_n`` falls. A
+       packet cut by a core reset has no last beat. After the release only new
+       packets are sent.
    * - ``wr_tready``, ``dr_tvalid``
      - Low while the slice's registered reset is active.
    * - ``reg_ack``

@@ -508,7 +508,7 @@ registers it once more before use. Both clocks must run during either reset.
        status clears, and the register block takes its reset values. The macro
        contents are kept but no longer belong to any context. A fragment or
        packet in transfer is cut. ``in_tready`` and ``out_tvalid`` are low
-       while the core logic is in reset. The ``reg_clk`` side is not reset. A
+       from the first ``core_clk`` edge after ``core_rst_n`` falls. The ``reg_clk`` side is not reset. A
        request that it has not yet acknowledged is executed once the core has
        left reset, and an acknowledged request keeps ``reg_ack`` high until
        ``reg_req`` falls.

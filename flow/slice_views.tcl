@@ -4,17 +4,7 @@ source $::env(FLOW_DIR)/slice/settings.tcl
 # Each corner is written in a session of its own: with both corners loaded,
 # the fast view takes the slow clock-to-output and hides hold misses at the top.
 set corner $::env(CORNER)
-if {$corner eq "typical"} {
-  set libs(typical) [string map {_SS_ _TT_} $libs(slow)]
-}
-source $platform_dir/liberty_suppressions.tcl
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $libs($corner) {
-  read_liberty $lib
-}
+load_views $corner
 read_db $::env(IN)
 
 # The views are timed without the port drivers, because write_timing_model

@@ -174,6 +174,129 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$flops > 0 && $plain == 0}] "every register a scan flop with SE from scan_en ($flops registers, $plain not)"
 
+# scan chains
+# Each chain is followed from its scan_in pin through buffers to exactly one
+# SI pin, then from that register's QN, until it reaches its own scan_out.
+proc driven_pins {net} {
+  set pins {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$current eq "NULL" || [lsearch -exact $seen $current] >= 0} {
+      continue
+    }
+    lappend seen $current
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend pins [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend pins [list flop $inst]
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_root {net} {
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set chain_faults 0
+set lengths {}
+set on_chain 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    judge 0 "chain $chain has a scan_in pin"
+    incr chain_faults
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ending "nothing"
+  set clocks {}
+  while {1} {
+    set pins [driven_pins $net]
+    set next {}
+    set ports {}
+    foreach pin $pins {
+      if {[lindex $pin 0] eq "flop"} {
+        lappend next [lindex $pin 1]
+      } elseif {[string match scan_out* [lindex $pin 1]]} {
+        lappend ports [lindex $pin 1]
+      }
+    }
+    if {[llength $next] + [llength $ports] != 1} {
+      set ending "a break after register $length ([llength $next] scan inputs, [llength $ports] scan outputs)"
+      break
+    }
+    if {[llength $ports] == 1} {
+      set ending [lindex $ports 0]
+      break
+    }
+    set flop [lindex $next 0]
+    if {[info exists chain_of($flop)]} {
+      set ending "register [$flop getName] a second time"
+      break
+    }
+    set chain_of($flop) $chain
+    incr length
+    set root [clock_root [[$flop findITerm CLK] getNet]]
+    if {[lsearch -exact $clocks $root] < 0} {
+      lappend clocks $root
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+  set ok [expr {$ending eq "scan_out\[$chain\]" && $clocks eq "core_clk"}]
+  judge $ok "chain $chain: scan_in\[$chain\] to $ending, $length registers on [join $clocks {, }]"
+  if {!$ok} {
+    incr chain_faults
+  }
+  lappend lengths $length
+  incr on_chain $length
+}
+judge [expr {$chain_faults == 0 && $on_chain == $flops}] \
+  "every scan flop on one of $scan_chains chains ($on_chain of $flops)"
+if {[llength $lengths] == $scan_chains} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  judge [expr {$spread <= 1}] "chains balanced within one register ($lengths)"
+}
+
 # routing layers
 judge [expr {$signal_layers eq "M2-M6" && $clock_layers eq "M2-M6"}] \
   "signals and clocks route on M1 to M6 (M1 for pin access; settings $signal_layers, $clock_layers)"

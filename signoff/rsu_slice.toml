@@ -14,6 +14,15 @@ sdc = ["constraints/rsu_slice.sdc"]
 name = "shift"
 sdc = ["constraints/rsu_slice.sdc"]
 
+# every port faces a spine register in the top; the budgets are derived in
+# the specification's slice port budgets
+[[timing.port]]
+name = ["*"]
+input_ns = [0.02, 0.25]
+output_ns = [0.02, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 1.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]

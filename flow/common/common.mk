@@ -29,5 +29,24 @@ IN=$(abspath $(2)) OUT=$(abspath $(3)) STAGE_LOG=$(abspath $(4)) \
 cat $(4).time
 endef
 
+# placed timing in both modes, setup at SS and hold at FF
+# $(call mode_reports,database,report_dir,log_prefix)
+define mode_reports
+for mode in func shift; do \
+  export SIGNOFF_MODE=$$mode; $(call openroad_stage,flow/common/report_place.tcl,$(1),$(2)/place_$$mode.done,$(3)_$$mode.log); \
+done; \
+for mode in func shift; do \
+  echo "mode $$mode"; grep -E '^(worst slack|tns|cells|SLVT|utilization|hold repair)' $(3)_$$mode.log; \
+done | tee $(2)/place_timing.txt
+endef
+
+# $(call layout_image,database,picture,log)
+define layout_image
+$(call openroad_stage,flow/common/image.tcl,$(1),$(basename $(2))_shapes.txt,$(3)); \
+klayout -zz -r flow/common/layout_image.py -rd shapes=$(basename $(2))_shapes.txt \
+  -rd out=$(2) -rd width=1000 >> $(3) 2>&1; \
+test -s $(2)
+endef
+
 .PHONY: FORCE
 FORCE:

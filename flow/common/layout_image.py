@@ -1,38 +1,49 @@
 import pya
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.produce_labels = False
-options.lefdef_config.produce_lef_labels = False
-options.lefdef_config.produce_pin_names = False
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+kinds = {"die": 0, "cell": 1, "tap": 2, "macro": 3, "pin": 4}
+layers = {kind: layout.layer(number, 0) for kind, number in kinds.items()}
+
+# Pins are drawn at least four pixels wide, so that a pin of a few tens of
+# nanometres still shows at the picture's scale.
+boxes = {kind: [] for kind in kinds}
+with open(shapes) as file:
+    for line in file:
+        kind, x0, y0, x1, y1 = line.split()
+        boxes[kind].append(pya.Box(int(x0), int(y0), int(x1), int(y1)))
+die = boxes["die"][0]
+grow = int(2 * max(die.width(), die.height()) / int(width))
+for kind, items in boxes.items():
+    region = pya.Region()
+    for box in items:
+        if kind == "pin":
+            box = box.enlarged(max(0, grow - box.width() // 2), max(0, grow - box.height() // 2))
+        region.insert(box)
+    if kind != "die":
+        region.merge()
+    top.shapes(layers[kind]).insert(region)
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
+view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("inst-color", "#9fb3cc")
-view.set_config("min-inst-label-size", "100000")
-view.set_config("show-properties", "false")
 
-# outlines of cells and macros, pins and the M7 supply straps
-colors = {"OUTLINE": 0x5a78a0, "M5.PIN": 0xd02020, "M7": 0x30a050}
-layer = view.begin_layers()
-while not layer.at_end():
-    props = layer.current()
-    name = props.source_name if props.source_name else ""
-    info = view.cellview(0).layout().get_info(props.layer_index()) if props.layer_index() >= 0 else None
-    key = info.name if info is not None else name
-    props.visible = key in colors
-    if key in colors:
-        props.fill_color = colors[key]
-        props.frame_color = colors[key]
-        props.dither_pattern = 1 if key == "OUTLINE" else 0
-    view.set_layer_properties(layer, props)
-    layer.next()
+# standard cells grey-blue, taps light, macros and blocks orange, pins red
+colors = {"die": 0x000000, "cell": 0x4f74a8, "tap": 0xb8c8dc, "macro": 0xe08a2c, "pin": 0xd01010}
+view.clear_layers()
+for kind in ["die", "tap", "cell", "macro", "pin"]:
+    props = pya.LayerProperties()
+    props.source = "%d/0@1" % kinds[kind]
+    props.fill_color = colors[kind]
+    props.frame_color = colors[kind] if kind != "macro" else 0x7a4008
+    props.dither_pattern = 1 if kind == "die" else 0
+    props.width = 1
+    view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-view.save_image(out, int(width), int(height))
+view.max_hier()
+view.zoom_box(pya.DBox(die.left * 0.001, die.bottom * 0.001, die.right * 0.001, die.top * 0.001).enlarged(2, 2))
+height = int(int(width) * die.height() / die.width()) + 20
+view.save_image(out, int(width), height)

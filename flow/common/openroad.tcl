@@ -2,22 +2,35 @@ source [file dirname [info script]]/platform.tcl
 
 set_thread_count $::env(NUM_THREADS)
 
-proc load_views {} {
-  global tech_lef cell_lefs macro_lefs libs platform_dir
+proc load_views {{corners {slow fast}}} {
+  global tech_lef cell_lefs macro_lefs libs platform_dir block_views
   source $platform_dir/liberty_suppressions.tcl
   # The kit's RVT FF library describes some XOR and half-adder arcs that its
   # SS library splits differently; the warning repeats for every arc.
   suppress_message STA 1111
-  # The macro's one library serves both corners.
+  # The macro's one library serves every corner.
   suppress_message STA 1140
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach corner {slow fast} {
+
+  # hardened blocks, from the views written for this level
+  set views {}
+  if {[info exists block_views]} {
+    set views $block_views
+  }
+  foreach {name dir} $views {
+    read_lef $dir/$name.lef
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib $libs($corner) {
       read_liberty -corner $corner $lib
+    }
+    foreach {name dir} $views {
+      read_liberty -corner $corner $dir/${name}_$corner.lib
     }
   }
 }

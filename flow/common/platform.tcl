@@ -11,9 +11,9 @@ set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 
 # corner libraries
 # The first Vt gives the flops, ties and clock cells. The macro has only a
-# typical view, so it stands in at both corners under a 10% derate.
+# typical view, so it stands in at every corner under a 10% derate.
 set vt_flavors {L R SL}
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 foreach {corner tag} $corner_tags {
   set libs($corner) {}
   foreach vt $vt_flavors {

@@ -11,8 +11,17 @@ foreach lib $libs(slow) {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang -D SYNTHESIS --top $level --ignore-assertions \
-  --blackboxed-module fakeram_256x64 {*}$::env(RTL_FILES)
+# black boxes: the macro and any hardened block
+set black_boxes [list fakeram_256x64]
+if {[info exists ::env(BLACK_BOXES)]} {
+  lappend black_boxes {*}$::env(BLACK_BOXES)
+}
+set box_args {}
+foreach box $black_boxes {
+  lappend box_args --blackboxed-module $box
+}
+
+read_slang -D SYNTHESIS --top $level --ignore-assertions {*}$box_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
@@ -52,6 +61,23 @@ splitnets
 opt_clean -purge
 hilomap -singleton -locell {*}$tie_low -hicell {*}$tie_high
 insbuf -buf {*}$min_buffer
+
+# OpenSTA reads no parameters on a black box instance, and every box takes
+# its defaults, so the parameter lists are dropped from the netlist.
+set dump $report_dir/black_box_cells.txt
+foreach box $black_boxes {
+  tee -q -o $dump dump t:$box
+  set file [open $dump r]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$box
+  }
+}
 
 tee -o $report_dir/synth_check.txt check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat {*}$lib_args -liberty $macro_lib

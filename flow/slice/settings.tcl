@@ -19,6 +19,11 @@ set pin_depth 0.384
 # taps
 set tap_distance 25
 
+# scan
+set plain_registers {}
+set scan_chains 4
+set scan_strip 5.0
+
 # power grid
 set rail_pitch 0.54
 set supply_pin_layer M7

@@ -4,15 +4,16 @@ SLICE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SLICE_PERIOD_PS := 943
 
 SLICE_TCL := $(COMMON_TCL) flow/slice/settings.tcl
-ASAP7 := $(FLOW_HOME)/platforms/asap7
-SLICE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7)/lef/fakeram_256x64.lef
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 
+$(SLICE_BUILD)/%: export SETTINGS = $(FLOW_DIR)/slice/settings.tcl
+$(SLICE_BUILD)/%: export SDC = $(abspath $(SLICE_SDC))
+$(SLICE_BUILD)/%: export REPORT_DIR = $(abspath $(SLICE_REPORTS))
+
 .PHONY: slice-synth slice-floorplan slice-macros slice-pins slice-taps slice-grid slice-scan \
-  slice-global-place slice-place slice-image slice-check slice-clean
+  slice-global-place slice-scan-chains slice-place slice-image slice-check slice-clean
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_1_floorplan.odb
@@ -22,6 +23,7 @@ slice-taps: $(SLICE_BUILD)/2_4_taps.odb
 slice-grid: $(SLICE_BUILD)/2_5_grid.odb
 slice-scan: $(SLICE_BUILD)/2_6_scan.odb
 slice-global-place: $(SLICE_BUILD)/3_1_global_place.odb
+slice-scan-chains: $(SLICE_BUILD)/3_1_scan_chains.odb
 slice-place: $(SLICE_REPORTS)/place_timing.txt
 slice-image: $(SLICE_REPORTS)/place.png
 
@@ -73,39 +75,41 @@ $(SLICE_BUILD)/2_5_grid.odb: $(SLICE_STAMPS)/grid | $(SLICE_BUILD)/2_4_taps.odb
 	@$(call openroad_stage,flow/slice/grid.tcl,$(SLICE_BUILD)/2_4_taps.odb,$@,$(SLICE_LOGS)/2_5_grid.log)
 
 $(SLICE_STAMPS)/scan: $(SLICE_STAMPS)/grid FORCE
-	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/scan.tcl)
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/common/scan.tcl)
 
 $(SLICE_BUILD)/2_6_scan.odb: $(SLICE_STAMPS)/scan | $(SLICE_BUILD)/2_5_grid.odb
-	@$(call openroad_stage,flow/slice/scan.tcl,$(SLICE_BUILD)/2_5_grid.odb,$@,$(SLICE_LOGS)/2_6_scan.log)
+	@$(call openroad_stage,flow/common/scan.tcl,$(SLICE_BUILD)/2_5_grid.odb,$@,$(SLICE_LOGS)/2_6_scan.log)
 
 # placement
-$(SLICE_BUILD)/3_%.odb $(SLICE_REPORTS)/place_timing.txt: export SDC = $(abspath $(SLICE_SDC))
-$(SLICE_REPORTS)/place_timing.txt: export REPORT_DIR = $(abspath $(SLICE_REPORTS))
-
+# The chains are stitched by location once the registers have a place. The
+# detailed placement keeps its stage number, which CI reads.
 $(SLICE_STAMPS)/global_place: $(SLICE_STAMPS)/scan FORCE
-	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/global_place.tcl $(SLICE_SDC))
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/common/global_place.tcl $(SLICE_SDC))
 
 $(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_STAMPS)/global_place | $(SLICE_BUILD)/2_6_scan.odb
-	@$(call openroad_stage,flow/slice/global_place.tcl,$(SLICE_BUILD)/2_6_scan.odb,$@,$(SLICE_LOGS)/3_1_global_place.log)
+	@$(call openroad_stage,flow/common/global_place.tcl,$(SLICE_BUILD)/2_6_scan.odb,$@,$(SLICE_LOGS)/3_1_global_place.log)
 
-$(SLICE_STAMPS)/detail_place: $(SLICE_STAMPS)/global_place FORCE
-	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/detail_place.tcl $(SLICE_SDC))
+$(SLICE_STAMPS)/scan_chains: $(SLICE_STAMPS)/global_place FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/common/chains.tcl flow/slice/scan_chains.tcl)
 
-$(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_STAMPS)/detail_place | $(SLICE_BUILD)/3_1_global_place.odb
-	@$(call openroad_stage,flow/slice/detail_place.tcl,$(SLICE_BUILD)/3_1_global_place.odb,$@,$(SLICE_LOGS)/3_2_detail_place.log)
+$(SLICE_BUILD)/3_1_scan_chains.odb: $(SLICE_STAMPS)/scan_chains | $(SLICE_BUILD)/3_1_global_place.odb
+	@$(call openroad_stage,flow/slice/scan_chains.tcl,$(SLICE_BUILD)/3_1_global_place.odb,$@,$(SLICE_LOGS)/3_1_scan_chains.log)
 
+$(SLICE_STAMPS)/detail_place: $(SLICE_STAMPS)/scan_chains FORCE
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/common/detail_place.tcl $(SLICE_SDC))
+
+$(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_STAMPS)/detail_place | $(SLICE_BUILD)/3_1_scan_chains.odb
+	@$(call openroad_stage,flow/common/detail_place.tcl,$(SLICE_BUILD)/3_1_scan_chains.odb,$@,$(SLICE_LOGS)/3_2_detail_place.log)
+
+# placed timing and picture
 $(SLICE_STAMPS)/report_place: $(SLICE_STAMPS)/detail_place FORCE
-	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/slice/report_place.tcl $(SLICE_SDC))
+	@$(call content_stamp,$@,$< $(SLICE_TCL) flow/common/report_place.tcl $(SLICE_SDC))
 
 $(SLICE_REPORTS)/place_timing.txt: $(SLICE_STAMPS)/report_place | $(SLICE_BUILD)/3_2_detail_place.odb
-	@$(call openroad_stage,flow/slice/report_place.tcl,$(SLICE_BUILD)/3_2_detail_place.odb,$@,$(SLICE_LOGS)/3_3_report_place.log)
-	@grep -E '^(worst slack|tns|cells|SLVT|utilization|hold repair)' $(SLICE_LOGS)/3_3_report_place.log | tee $@
+	@$(call mode_reports,$(SLICE_BUILD)/3_2_detail_place.odb,$(SLICE_REPORTS),$(SLICE_LOGS)/3_3_report)
 
-$(SLICE_REPORTS)/place.png: $(SLICE_STAMPS)/detail_place flow/slice/image.tcl flow/common/layout_image.py | $(SLICE_BUILD)/3_2_detail_place.odb
-	@$(call openroad_stage,flow/slice/image.tcl,$(SLICE_BUILD)/3_2_detail_place.odb,$(SLICE_BUILD)/3_2_detail_place.def,$(SLICE_LOGS)/3_4_image.log)
-	@klayout -zz -r flow/common/layout_image.py -rd def_file=$(SLICE_BUILD)/3_2_detail_place.def \
-	  -rd out=$@ -rd width=1000 -rd height=960 -rd lefs="$(SLICE_LEFS)" >> $(SLICE_LOGS)/3_4_image.log 2>&1
-	@test -s $@
+$(SLICE_REPORTS)/place.png: $(SLICE_STAMPS)/detail_place flow/common/image.tcl flow/common/layout_image.py | $(SLICE_BUILD)/3_2_detail_place.odb
+	@$(call layout_image,$(SLICE_BUILD)/3_2_detail_place.odb,$@,$(SLICE_LOGS)/3_4_image.log)
 
 # floorplan and scan targets on the placed slice
 slice-check: $(SLICE_BUILD)/3_2_detail_place.odb

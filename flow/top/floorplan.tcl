@@ -1,6 +1,7 @@
-source $::env(FLOW_DIR)/top/open.tcl
+source $::env(FLOW_DIR)/common/openroad.tcl
+source $::env(SETTINGS)
 
-load_top_views
+load_views
 read_verilog $::env(IN)
 link_design $level
 

@@ -1,5 +1,6 @@
 set level rsu_top
 set slice_master rsu_slice
+set block_views [list $slice_master $::env(SLICE_VIEWS)]
 
 # floorplan
 # Slices step on the 0.432 um grid, the common multiple of the M1, M3 and M5
@@ -21,6 +22,12 @@ set spine_pin_reach 10.0
 
 # taps
 set tap_distance 25
+
+# scan
+# The reset synchronizers keep their asynchronous flops, which have no scan
+# twin.
+set plain_registers {DFFASRHQN*}
+set scan_strip 5.0
 
 # power grid
 set rail_pitch 0.54

@@ -5,7 +5,7 @@ TOP_PERIOD_PS := 943
 TOP_SLICE_ODB ?= $(SLICE_BUILD)/3_2_detail_place.odb
 TOP_SLICE_SDC ?= constraints/rsu_slice.sdc
 
-TOP_TCL := $(COMMON_TCL) flow/top/settings.tcl flow/top/open.tcl
+TOP_TCL := $(COMMON_TCL) flow/top/settings.tcl
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
@@ -13,15 +13,16 @@ TOP_VIEWS := $(TOP_BUILD)/slice
 
 # The top reads the slice from these views, written from the placed slice.
 TOP_SLICE_VIEWS ?= $(TOP_VIEWS)
-SLICE_LEF := $(abspath $(TOP_SLICE_VIEWS)/rsu_slice.lef)
-SLICE_LIB_SLOW := $(abspath $(TOP_SLICE_VIEWS)/rsu_slice_slow.lib)
-SLICE_LIB_FAST := $(abspath $(TOP_SLICE_VIEWS)/rsu_slice_fast.lib)
-TOP_SDC_PATH := $(abspath $(TOP_SDC))
-TOP_REPORT_DIR := $(abspath $(TOP_REPORTS))
-export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST TOP_SDC_PATH TOP_REPORT_DIR
+SLICE_VIEWS := $(abspath $(TOP_SLICE_VIEWS))
+SLICE_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_SLICE_VIEWS)/rsu_slice_$(corner).lib)
+export SLICE_VIEWS
+
+$(TOP_BUILD)/%: export SETTINGS = $(FLOW_DIR)/top/settings.tcl
+$(TOP_BUILD)/%: export SDC = $(abspath $(TOP_SDC))
+$(TOP_BUILD)/%: export REPORT_DIR = $(abspath $(TOP_REPORTS))
 
 .PHONY: top-views top-synth top-floorplan top-pins top-grid top-bumps top-scan \
-  top-global-place top-scan-chains top-place top-timing top-clean
+  top-global-place top-scan-chains top-place top-timing top-image top-clean
 
 top-views: $(TOP_VIEWS)/rsu_slice.lef $(TOP_VIEWS)/rsu_slice_slow.lib $(TOP_VIEWS)/rsu_slice_typical.lib \
   $(TOP_VIEWS)/rsu_slice_fast.lib
@@ -35,6 +36,7 @@ top-global-place: $(TOP_BUILD)/3_1_global_place.odb
 top-scan-chains: $(TOP_BUILD)/3_2_scan_chains.odb
 top-place: $(TOP_BUILD)/3_3_detail_place.odb
 top-timing: $(TOP_REPORTS)/place_timing.txt
+top-image: $(TOP_REPORTS)/place.png
 
 # slice views, one corner a session
 $(TOP_STAMPS)/views: FORCE | $(TOP_SLICE_ODB)
@@ -44,31 +46,30 @@ $(TOP_VIEWS)/rsu_slice.lef $(TOP_VIEWS)/rsu_slice_slow.lib &: $(TOP_STAMPS)/view
 	@mkdir -p $(TOP_VIEWS); export CORNER=slow SLICE_SDC=$(abspath $(TOP_SLICE_SDC)); \
 	  $(call openroad_stage,flow/slice_views.tcl,$(TOP_SLICE_ODB),$(TOP_VIEWS)/rsu_slice_slow.lib,$(TOP_LOGS)/views_slow.log)
 
-$(TOP_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/views
+$(TOP_VIEWS)/rsu_slice_typical.lib $(TOP_VIEWS)/rsu_slice_fast.lib: $(TOP_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/views
 	@mkdir -p $(TOP_VIEWS); export CORNER=$* SLICE_SDC=$(abspath $(TOP_SLICE_SDC)); \
 	  $(call openroad_stage,flow/slice_views.tcl,$(TOP_SLICE_ODB),$@,$(TOP_LOGS)/views_$*.log)
 
 # synthesis
 # The slice is a black box here; its copies are placed from its views.
 $(TOP_STAMPS)/synth: FORCE
-	@$(call content_stamp,$@,flow/common/synth.tcl flow/common/platform.tcl flow/top/synth.tcl $(TOP_FILES),rsu_top $(TOP_FILES) $(TOP_PERIOD_PS))
+	@$(call content_stamp,$@,flow/common/synth.tcl flow/common/platform.tcl $(TOP_FILES),rsu_top $(TOP_FILES) $(TOP_PERIOD_PS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
-	rm -f $@
-	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	echo "synth.tcl: $(TOP_FILES) -> $@"
-	LEVEL=rsu_top RTL_FILES="--blackboxed-module rsu_slice $(TOP_FILES)" NETLIST=$@ \
+	@rm -f $@
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "synth.tcl: $(TOP_FILES) -> $@"
+	@LEVEL=rsu_top RTL_FILES="$(TOP_FILES)" BLACK_BOXES=rsu_slice NETLIST=$@ \
 	  REPORT_DIR=$(TOP_REPORTS) PERIOD_PS=$(TOP_PERIOD_PS) \
 	  /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(TOP_LOGS)/1_synth.log.time \
-	  $(YOSYS) flow/top/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  $(YOSYS) flow/common/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
-	cat $(TOP_LOGS)/1_synth.log.time
-	grep -E '^ +[0-9]+ .*cells$$' $(TOP_REPORTS)/synth_stat.txt
+	@cat $(TOP_LOGS)/1_synth.log.time
+	@grep -E '^ +[0-9]+ .*cells$$' $(TOP_REPORTS)/synth_stat.txt
 
 # floorplan, pins, grid and scan
-$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE | $(TOP_SLICE_VIEWS)/rsu_slice.lef \
-  $(TOP_SLICE_VIEWS)/rsu_slice_slow.lib $(TOP_SLICE_VIEWS)/rsu_slice_fast.lib
-	@$(call content_stamp,$@,$< $(SLICE_LEF) $(TOP_TCL) flow/top/floorplan.tcl)
+$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE | $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES)
+	@$(call content_stamp,$@,$< $(TOP_SLICE_VIEWS)/rsu_slice.lef $(TOP_TCL) flow/top/floorplan.tcl)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan | $(TOP_BUILD)/1_synth.v
 	@$(call openroad_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/1_synth.v,$@,$(TOP_LOGS)/2_1_floorplan.log)
@@ -91,42 +92,40 @@ flow/top/bump_sources.toml: $(TOP_STAMPS)/grid flow/top/bumps.tcl | $(TOP_BUILD)
 	@$(call openroad_stage,flow/top/bumps.tcl,$(TOP_BUILD)/2_3_grid.odb,$@,$(TOP_LOGS)/2_3_bumps.log)
 
 $(TOP_STAMPS)/scan: $(TOP_STAMPS)/grid FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/scan.tcl)
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/scan.tcl)
 
 $(TOP_BUILD)/2_4_scan.odb: $(TOP_STAMPS)/scan | $(TOP_BUILD)/2_3_grid.odb
-	@$(call openroad_stage,flow/top/scan.tcl,$(TOP_BUILD)/2_3_grid.odb,$@,$(TOP_LOGS)/2_4_scan.log)
+	@$(call openroad_stage,flow/common/scan.tcl,$(TOP_BUILD)/2_3_grid.odb,$@,$(TOP_LOGS)/2_4_scan.log)
 
 # placement
 $(TOP_STAMPS)/global_place: $(TOP_STAMPS)/scan FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/global_place.tcl $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/global_place.tcl $(TOP_SDC) $(SLICE_VIEW_FILES))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_STAMPS)/global_place | $(TOP_BUILD)/2_4_scan.odb
-	@$(call openroad_stage,flow/top/global_place.tcl,$(TOP_BUILD)/2_4_scan.odb,$@,$(TOP_LOGS)/3_1_global_place.log)
+	@$(call openroad_stage,flow/common/global_place.tcl,$(TOP_BUILD)/2_4_scan.odb,$@,$(TOP_LOGS)/3_1_global_place.log)
 
 # Chains are stitched by location once the registers have a place.
 $(TOP_STAMPS)/scan_chains: $(TOP_STAMPS)/global_place FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/scan_chains.tcl)
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/chains.tcl flow/top/scan_chains.tcl)
 
 $(TOP_BUILD)/3_2_scan_chains.odb: $(TOP_STAMPS)/scan_chains | $(TOP_BUILD)/3_1_global_place.odb
 	@$(call openroad_stage,flow/top/scan_chains.tcl,$(TOP_BUILD)/3_1_global_place.odb,$@,$(TOP_LOGS)/3_2_scan_chains.log)
 
 $(TOP_STAMPS)/detail_place: $(TOP_STAMPS)/scan_chains FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/detail_place.tcl $(TOP_SDC))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/detail_place.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/3_3_detail_place.odb: $(TOP_STAMPS)/detail_place | $(TOP_BUILD)/3_2_scan_chains.odb
-	@$(call openroad_stage,flow/top/detail_place.tcl,$(TOP_BUILD)/3_2_scan_chains.odb,$@,$(TOP_LOGS)/3_3_detail_place.log)
+	@$(call openroad_stage,flow/common/detail_place.tcl,$(TOP_BUILD)/3_2_scan_chains.odb,$@,$(TOP_LOGS)/3_3_detail_place.log)
 
-# placed timing in both modes, setup at SS and hold at FF
+# placed timing and picture
 $(TOP_STAMPS)/timing: $(TOP_STAMPS)/detail_place FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/timing.tcl $(TOP_SDC))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/report_place.tcl $(TOP_SDC))
 
 $(TOP_REPORTS)/place_timing.txt: $(TOP_STAMPS)/timing | $(TOP_BUILD)/3_3_detail_place.odb
-	@for mode in func shift; do \
-	  export SIGNOFF_MODE=$$mode; $(call openroad_stage,flow/top/timing.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_REPORTS)/place_$$mode.done,$(TOP_LOGS)/3_4_timing_$$mode.log); \
-	done
-	for mode in func shift; do \
-	  echo "mode $$mode"; grep -E '^(worst slack|tns|cells|SLVT)' $(TOP_LOGS)/3_4_timing_$$mode.log; \
-	done | tee $@
+	@$(call mode_reports,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_REPORTS),$(TOP_LOGS)/3_4_timing)
+
+$(TOP_REPORTS)/place.png: $(TOP_STAMPS)/detail_place flow/common/image.tcl flow/common/layout_image.py | $(TOP_BUILD)/3_3_detail_place.odb
+	@$(call layout_image,$(TOP_BUILD)/3_3_detail_place.odb,$@,$(TOP_LOGS)/3_5_image.log)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

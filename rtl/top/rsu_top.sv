@@ -45,8 +45,6 @@ module rsu_top (
   logic         reg_sync_rst_n;
   logic         spine_rst_n;
 
-  logic         ingress_in_valid;
-  logic         ingress_in_ready;
   logic         ingress_valid;
   logic         ingress_ready;
   logic [350:0] ingress_data;
@@ -64,8 +62,6 @@ module rsu_top (
   logic [351:0] drain_beat [8];
   logic [7:0]   dr_tvalid;
   logic [7:0]   dr_tready;
-  logic         egress_out_valid;
-  logic         egress_out_ready;
   logic         drain_valid [5];
   logic         drain_ready [5];
   logic [351:0] drain_data [5];
@@ -121,29 +117,24 @@ module rsu_top (
   );
 
   // the core reset takes one register to the spine and a second, in each
-  // column, to the slices. every spine unit leaves reset in the same cycle.
+  // column, to the slices
   always_ff @(posedge core_clk) begin
     spine_rst_n <= core_sync_rst_n;
   end
 
-  // port handshakes closed in reset
-  // The spine registers leave and enter reset a cycle after the synchronizer, so the
-  // ready and valid at the pins are also gated by its output, which falls with core_rst_n.
-  assign ingress_in_valid = in_tvalid && core_sync_rst_n;
-  assign in_tready = ingress_in_ready && core_sync_rst_n;
-  assign out_tvalid = egress_out_valid && core_sync_rst_n;
-  assign egress_out_ready = out_tready && core_sync_rst_n;
-
+  // The ingress and egress take the synchronizer's output itself, a cycle ahead
+  // of the spine, so in_tready and out_tvalid are low from the first edge of a
+  // core reset while both stay register outputs.
   // ingress
   rsu_ingress u_ingress (
     .core_clk   (core_clk),
-    .rst_n      (spine_rst_n),
+    .rst_n      (core_sync_rst_n),
     .scan_en    (scan_en),
     .in_tdata   (in_tdata),
     .in_tkeep   (in_tkeep),
     .in_tlast   (in_tlast),
-    .in_tvalid  (ingress_in_valid),
-    .in_tready  (ingress_in_ready),
+    .in_tvalid  (in_tvalid),
+    .in_tready  (in_tready),
     .in_tunnel  (in_tunnel),
     .in_ident   (in_ident),
     .in_offset  (in_offset),
@@ -248,7 +239,7 @@ module rsu_top (
   // egress
   rsu_egress u_egress (
     .core_clk     (core_clk),
-    .rst_n        (spine_rst_n),
+    .rst_n        (core_sync_rst_n),
     .scan_en      (scan_en),
     .packet_valid (drain_valid[4]),
     .packet_ready (drain_ready[4]),
@@ -256,8 +247,8 @@ module rsu_top (
     .out_tdata    (out_tdata),
     .out_tkeep    (out_tkeep),
     .out_tlast    (out_tlast),
-    .out_tvalid   (egress_out_valid),
-    .out_tready   (egress_out_ready),
+    .out_tvalid   (out_tvalid),
+    .out_tready   (out_tready),
     .out_slow     (out_slow),
     .out_tunnel   (out_tunnel),
     .out_ident    (out_ident),

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/openroad.tcl
-source $::env(FLOW_DIR)/slice/settings.tcl
+source $::env(SETTINGS)
 
 load_views
 read_db $::env(IN)

@@ -1,6 +1,7 @@
-source $::env(FLOW_DIR)/top/open.tcl
+source $::env(FLOW_DIR)/common/openroad.tcl
+source $::env(SETTINGS)
 
-load_top_views
+load_views
 read_db $::env(IN)
 
 set db [ord::get_db]
@@ -24,10 +25,9 @@ foreach inst [$block getInsts] {
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} {
-    utl::error FLW 50 "no scan twin for [$master getName]"
+    utl::error FLW 30 "no scan twin for [$master getName]"
   }
   set name [$inst getName]
-  set box [$inst getBBox]
   set nets {}
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -45,28 +45,36 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops to scan flops"
 
-# one tie cell per scan flop until stitching replaces them
+# One tie cell per scan flop keeps the held-low net local; stitching
+# removes them.
 set tie_lib_cell [get_lib_cells */[lindex $tie_low 0]]
 repair_tie_fanout [get_full_name [lindex $tie_lib_cell 0]]/[lindex $tie_low 1]
 
 global_connect
 check_supply_pins
 
-# Only the reset synchronizers keep plain flops, since no scan flop has an
-# asynchronous reset.
+# every register a scan flop
+# A level may keep named registers plain, such as the reset synchronizers,
+# since no scan flop has an asynchronous reset.
 set plain 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|SDF)} $name] && ![string match SDFH* $name]} {
-    if {[string match DFFASRHQN* $name]} {
-      continue
+  if {![regexp {^(DFF|DHL|DLL|SDF)} $name] || [string match SDFH* $name]} {
+    continue
+  }
+  set kept 0
+  foreach pattern $plain_registers {
+    if {[string match $pattern $name]} {
+      set kept 1
     }
+  }
+  if {!$kept} {
     puts "register [$inst getName] is $name"
     incr plain
   }
 }
 if {$plain > 0} {
-  utl::error FLW 51 "$plain register(s) without scan"
+  utl::error FLW 31 "$plain register(s) without scan"
 }
 
 write_db $::env(OUT)

@@ -1,2 +1,0 @@
-read_db $::env(IN)
-write_def $::env(OUT)
