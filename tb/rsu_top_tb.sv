@@ -247,6 +247,9 @@ module rsu_top_tb;
 
   // scoreboard state
   rsu_fragment ingress_queue[$];
+  int          queued_fragments[logic [47:0]];
+  rsu_fragment ending_fragments[$];
+  longint      ending_cycles[$];
   int          packets_checked = 0;
   int          beats_checked = 0;
   longint      beats_sent = 0;
@@ -370,17 +373,59 @@ module rsu_top_tb;
     return fragment;
   endfunction
 
-  // queue a fragment for the ingress and give it to its slice model in the same order
+  // queue a fragment for the ingress driver, which hands it to its slice model
   function automatic void send_fragment(rsu_fragment fragment);
-    int slice;
+    logic [47:0] key;
     if (fragment.data.size() == 0 || fragment.data.size() > 8192) begin
       fail($sformatf("bench made a fragment of %0d bytes", fragment.data.size()));
       return;
     end
-    slice = rsu_slice_of_key(fragment.tunnel, fragment.ident);
-    slice_models[slice].fragment(fragment);
+    key = {fragment.tunnel, fragment.ident};
+    if (queued_fragments.exists(key)) begin
+      queued_fragments[key]++;
+    end else begin
+      queued_fragments[key] = 1;
+    end
     ingress_queue.push_back(fragment);
   endfunction
+
+  // the model takes a fragment at its first beat's ingress transfer and updates its context three
+  // cycles after the last beat's transfer, as the slice does after its own input register
+  function automatic void model_fragment_start(rsu_fragment fragment);
+    logic [47:0] key;
+    key = {fragment.tunnel, fragment.ident};
+    queued_fragments[key]--;
+    if (queued_fragments[key] == 0) begin
+      queued_fragments.delete(key);
+    end
+    slice_models[rsu_slice_of_key(fragment.tunnel, fragment.ident)].fragment_start(fragment);
+  endfunction
+
+  function automatic void model_fragment_ends();
+    while (ending_fragments.size() > 0 && ending_cycles[0] <= core_cycle) begin
+      rsu_fragment fragment;
+      fragment = ending_fragments[0];
+      slice_models[rsu_slice_of_key(fragment.tunnel, fragment.ident)].fragment_end(fragment);
+      void'(ending_fragments.pop_front());
+      void'(ending_cycles.pop_front());
+    end
+  endfunction
+
+  function automatic void model_fragments_clear();
+    queued_fragments.delete();
+    ending_fragments.delete();
+    ending_cycles.delete();
+  endfunction
+
+  function automatic bit ingress_idle();
+    return ingress_queue.size() == 0 && !ingress_busy && ending_fragments.size() == 0;
+  endfunction
+
+  task automatic wait_ingress_idle();
+    while (!ingress_idle()) begin
+      core_step();
+    end
+  endtask
 
   // ingress driver
   task automatic ingress_process();
@@ -401,20 +446,26 @@ module rsu_top_tb;
         fragment_now = null;
         fired = 1'b0;
         gap = 0;
+        ending_fragments.delete();
+        ending_cycles.delete();
       end else if (fired) begin
         fired = 1'b0;
         beats_sent++;
         if (beat_index == 0) begin
           first_beat_cycle[{fragment_now.tunnel, fragment_now.ident}] = core_cycle;
+          model_fragment_start(fragment_now);
         end
         beat_index++;
         if (beat_index >= beats) begin
+          ending_fragments.push_back(fragment_now);
+          ending_cycles.push_back(core_cycle + 3);
           fragment_now = null;
         end
         if (random_chance(ingress_gap_percent)) begin
           gap = random_range(1, ingress_gap_max);
         end
       end
+      model_fragment_ends();
 
       // a compound condition on a class handle misbehaved in Verilator 5.046, so the test is kept alone
       idle = (fragment_now == null);
@@ -426,7 +477,7 @@ module rsu_top_tb;
         beats = fragment_now.beats();
       end
       idle = (fragment_now == null);
-      ingress_busy = !idle || (ingress_queue.size() > 0);
+      ingress_busy = !idle || (ingress_queue.size() > 0) || (ending_fragments.size() > 0);
 
       if (!idle && gap == 0 && core_rst_n) begin
         in_tvalid = 1'b1;
@@ -796,6 +847,7 @@ module rsu_top_tb;
     core_rst_n = 1'b0;
     core_reset_count++;
     ingress_queue.delete();
+    model_fragments_clear();
     model_age_limit = 200;
     model_reset();
   endtask
@@ -885,10 +937,23 @@ module rsu_top_tb;
     return random_range(1501, 4096);
   endfunction
 
-  // contexts that the slice model can still give, less datagrams picked but not started
+  function automatic bit model_holds_key(int slice, logic [47:0] key);
+    context_state_t state;
+    state = slice_models[slice].key_state(key[47:32], key[31:0]);
+    return state == CONTEXT_OPEN || state == CONTEXT_SLOW || state == CONTEXT_AGING || state == CONTEXT_DRAINING;
+  endfunction
+
+  // contexts that the slice model can still give, less new keys queued at the ingress and datagrams
+  // picked but not started
   function automatic int slice_room(int slice);
     int room;
     room = slice_models[slice].free_contexts();
+    foreach (queued_fragments[key]) begin
+      if (rsu_slice_of_key(key[47:32], key[31:0]) == slice
+          && !model_holds_key(slice, key)) begin
+        room--;
+      end
+    end
     foreach (active_datagrams[i]) begin
       if (active_datagrams[i].slice == slice && !active_datagrams[i].started) begin
         room--;
@@ -1054,15 +1119,27 @@ module rsu_top_tb;
         last = datagrams[order[i]].fragments.size() - 1;
         send_fragment(datagrams[order[i]].fragments[last]);
       end
+
+      // the drain stays held until every copy has passed the key match, since a copy arriving after
+      // the drain has released its context starts a new datagram instead
       if (round % 4 == 3) begin
         for (int i = 0; i < SLICES; i++) begin
           duplicate = copy_fragment(datagrams[order[i]].fragments[0]);
           send_fragment(duplicate);
         end
-        core_steps(120);
+        wait_ingress_idle();
+        core_steps(40);
         ready_mode = 1;
       end
       wait_drained(20000, $sformatf("multislice round %0d", round));
+
+      // copies sent once the drain has released the context make a new datagram, complete again
+      if (round % 4 == 3) begin
+        foreach (datagrams[order[0]].fragments[f]) begin
+          send_fragment(copy_fragment(datagrams[order[0]].fragments[f]));
+        end
+        wait_drained(20000, $sformatf("multislice round %0d, copies after the drain", round));
+      end
     end
     check_counters("multislice");
   endtask
@@ -1090,6 +1167,12 @@ module rsu_top_tb;
     big = new_datagram(busy_slice, 4096, 3, 1'b1);
     watched_key = {big.tunnel, big.ident};
     random_traffic(10, 8, 2, 1);
+
+    // seven contexts of the busy slice must be free in the model, which frees a draining context
+    // later than the slice does
+    while (slice_room(busy_slice) < 7) begin
+      core_step();
+    end
     foreach (big.fragments[i]) begin
       send_fragment(big.fragments[i]);
     end
@@ -1129,9 +1212,16 @@ module rsu_top_tb;
     end
   endtask
 
+  // BIST drops contexts only on an idle slice, so a context with a fragment in flight in the model
+  // took that fragment after BIST ended and is kept
   function automatic void model_bist_drop();
     for (int s = 0; s < SLICES; s++) begin
-      slice_models[s].bist_drop();
+      foreach (slice_models[s].contexts[c]) begin
+        if (slice_models[s].contexts[c].in_flight == 0
+            && (slice_models[s].contexts[c].state == CONTEXT_OPEN || slice_models[s].contexts[c].state == CONTEXT_SLOW)) begin
+          slice_models[s].contexts[c].clear();
+        end
+      end
     end
   endfunction
 
@@ -1431,7 +1521,7 @@ module rsu_top_tb;
       // every context open, then a new key is forwarded whole
       wait_drained(20000, "slow path");
       open_ones.delete();
-      while (slice_models[slice].free_contexts() > 0) begin
+      while (slice_room(slice) > 0) begin
         datagram = new_datagram(slice, random_range(64, 700), random_range(2, 4), 1'b1);
         send_fragment(datagram.fragments[0]);
         datagram.next_fragment = 1;
@@ -1454,6 +1544,15 @@ module rsu_top_tb;
     check_counters("slow path");
   endtask
 
+  // the slices take a new limit when the write executes, before reg_ack rises, so the model takes it
+  // before the write is issued. The run changes the limit only while no fragment is in flight.
+  function automatic void model_age_limit_set(int limit);
+    model_age_limit = limit;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_models[s].set_age_limit(limit);
+    end
+  endfunction
+
   // aging: stale contexts are flushed between limit and limit + 1 tick periods after the last key match
   task automatic run_aging();
     datagram_item datagram;
@@ -1469,11 +1568,8 @@ module rsu_top_tb;
     limit = 3;
     prescale = 255;
     reg_write_word(ADDR_AGE_PRESCALE, prescale);
+    model_age_limit_set(limit);
     reg_write_word(ADDR_AGE_LIMIT, limit);
-    model_age_limit = limit;
-    for (int s = 0; s < SLICES; s++) begin
-      slice_models[s].set_age_limit(limit);
-    end
     core_steps(1100);
 
     for (int round = 0; round < 2; round++) begin
@@ -1487,6 +1583,7 @@ module rsu_top_tb;
         keys.push_back({datagram.tunnel, datagram.ident});
       end
       random_traffic(10, 6, 2, 1);
+      wait_ingress_idle();
       for (int t = 0; t <= limit + 1; t++) begin
         for (int s = 0; s < SLICES; s++) begin
           slice_models[s].age_tick();
@@ -1514,16 +1611,14 @@ module rsu_top_tb;
     check_counters("aging");
 
     // limit 0 never ages, then a limit again flushes what was left
+    model_age_limit_set(0);
     reg_write_word(ADDR_AGE_LIMIT, 0);
-    model_age_limit = 0;
-    for (int s = 0; s < SLICES; s++) begin
-      slice_models[s].set_age_limit(0);
-    end
     reg_write_word(ADDR_AGE_PRESCALE, 0);
     for (int i = 0; i < 10; i++) begin
       datagram = new_datagram(random_range(0, SLICES - 1), random_range(64, 500), 3, 1'b1);
       send_fragment(datagram.fragments[0]);
     end
+    wait_ingress_idle();
     for (int t = 0; t < 300; t++) begin
       for (int s = 0; s < SLICES; s++) begin
         slice_models[s].age_tick();
@@ -1531,11 +1626,8 @@ module rsu_top_tb;
     end
     wait_drained(3000, "aging disabled");
     core_steps(600);
+    model_age_limit_set(2);
     reg_write_word(ADDR_AGE_LIMIT, 2);
-    model_age_limit = 2;
-    for (int s = 0; s < SLICES; s++) begin
-      slice_models[s].set_age_limit(2);
-    end
     wait_drained(3000, "aging enabled again");
     check_counters("aging again");
   endtask
