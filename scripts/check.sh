@@ -30,27 +30,37 @@ top_function() {
 
 # slice flow through placement, its constraints early, and the floorplan targets
 slice_flow() {
-  step slice_place make slice-check NUM_THREADS="$threads" || return
+  step slice_place make slice-check NUM_THREADS="$threads"
   grep -q '^PASS' "$out/slice_place.result" || return
   step slice_early signoff run signoff/rsu_slice.toml --early build/rsu_slice/3_2_detail_place.odb --out "$out/early_slice"
 }
 
-# top synthesis and its constraints early
-top_flow() {
-  step top_synth make top-synth NUM_THREADS="$threads" || return
+# top synthesis, and its constraints early on the slice's views
+top_synth() {
+  step top_synth make top-synth NUM_THREADS="$threads"
+}
+
+top_early() {
+  grep -q '^PASS' "$out/slice_place.result" || return
   grep -q '^PASS' "$out/top_synth.result" || return
+  step top_views make top-views NUM_THREADS="$threads"
+  grep -q '^PASS' "$out/top_views.result" || return
   step top_early signoff run signoff/rsu_top.toml --early build/rsu_top/1_synth.v --out "$out/early_top"
 }
 
 slice_function &
 top_function &
 slice_flow &
-top_flow &
+flow_pid=$!
+top_synth &
+synth_pid=$!
+wait "$flow_pid" "$synth_pid"
+top_early
 wait
 
 passed=0
 failed=0
-for name in slice_function top_function slice_place slice_early top_synth top_early; do
+for name in slice_function top_function slice_place slice_early top_synth top_views top_early; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL $name (not run)"
     failed=$((failed + 1))
