@@ -31,3 +31,58 @@ reports stands beside this table.
      - n/a
      - 46,666 to 52,157 cells
      - :doc:`ranges`
+   * - function-1
+     - fd65cfb
+     - slice
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`function-1`
+   * - function-2
+     - 8ad5fb5
+     - top
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`function-1`
+   * - place-1
+     - adabc65
+     - slice
+     - detailed placement
+     - +25.3
+     - 0
+     - -12.6 (1,320 hold cells)
+     - n/a
+     - n/a
+     - 6,958 um2 cells, 35,166 um2 core
+     - :doc:`place-1`
+   * - place-2 (first)
+     - 24f1ddc
+     - top
+     - detailed placement
+     - -133.0
+     - -221.9
+     - +7.0
+     - n/a
+     - n/a
+     - 4,642 um2 cells
+     - :doc:`place-2`
+   * - place-2
+     - adabc65
+     - top
+     - detailed placement
+     - +45.1
+     - 0
+     - +7.1 (0 hold cells)
+     - n/a
+     - n/a
+     - 4,659 um2 cells, die 800 x 426 um
+     - :doc:`place-2`

@@ -1,0 +1,32 @@
+function-1 and function-2: benches and mutants
+==============================================
+
+``signoff run --only lock,design,bench,mutants`` on each level, at commit
+fd65cfb for the slice and 8ad5fb5 for the top (the slice RTL is the same in
+both).
+
+Slice: all twelve runs pass (bench 800 s of which most is the Verilator
+build), with ``bench_drain_cycles_4k=127`` and ``bench_first_beat_cycles=12``.
+The mutants pass both bars. Five survivors remain:
+
+.. code-block:: text
+
+   survivor 6 (all): rtl/slice/rsu_slow_path.sv:121 ... u_slow_path.drain_push
+   survivor 13 (all): rtl/slice/rsu_buffer.sv:302: bit 6 of lane_pending ... stuck at 0
+   survivor 18 (all): rtl/slice/rsu_write_queue.sv:184: ... g_slot[1].row_value[0] stuck at 0
+   survivor 22 (all): rtl/slice/rsu_write_queue.sv:202: ... 'row_count[r] == 2'd3'
+   survivor 94 (control): rtl/slice/rsu_aging.sv:39: '!job_busy[sweep_context]' stuck at 1
+
+Top: all ten runs pass (bench 296 s), with ``bench_drain_cycles_4k=128``. The
+mutants fail the bar over all modules, 19 of 30 caught (63%), and pass the
+control draw. Nine of the eleven survivors of the first draw lie inside one
+slice instance each, where the top bench drives less traffic than the slice
+bench; the other two are the reset value of one slice's BIST done bit and bit
+23 of a counter on a clear. The miss stands in the pending list.
+
+Before these runs, the slice bench found that the range table computed a
+three-range merge from the previous cycle's compare when Verilator's line
+coverage was on, because two processes wrote the halves of one packed array.
+The fix in fd65cfb drives each array from one process. The top bench found
+that waiting drains were issued by context index rather than in completion
+order; 24f1ddc queues them.
