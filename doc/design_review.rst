@@ -5,7 +5,8 @@ The plan was examined from the requirements and the plan alone, by working
 concrete cases through it cycle by cycle and recomputing its budgets. Only
 faults that could be shown with a failing case were recorded. Findings R1 to
 R11 came from the first pass and S1 to S5 from a second pass by the same
-method, and each fix is part of the specification.
+method, and each fix is part of the specification. P1 to P3 were found later
+by the benches and the flow.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,32 @@ method, and each fix is part of the specification.
        core reset outlasts the withdrawal, and no request starts before the
        returned acknowledge is low.
      - top bench ``resets``, and ``registers``
+   * - P1
+     - Completions that find the job register busy wait in the context table
+       and are issued by context index, so a datagram that completed later can
+       leave first. Found by the top bench's ``drain4k`` run.
+     - medium
+     - Waiting completions enter a queue of context indices and leave in
+       completion order.
+     - top bench ``drain4k`` and ``multislice``
+   * - P2
+     - Two processes of the range table write the two halves of one packed
+       array and one reads the other's half. A simulator may then compute a
+       three-range merge behind a one-beat fragment from the previous cycle's
+       compare. Found by the slice bench under line coverage.
+     - high
+     - Each array is driven by one continuous assignment from signals of its
+       own.
+     - slice bench ``orders`` and ``backtoback``, with and without coverage
+   * - P3
+     - Gating ``in_tready`` and ``out_tvalid`` with the core reset
+       synchronizer's output made both ports combinational from a register
+       400 um away, 133 ps short at the placed top.
+     - medium
+     - The ingress and egress skid buffers take the synchronizer's output as
+       their reset, so both ports stay register outputs and still fall at the
+       first edge of a reset.
+     - top placement (run place-2)
 
 The same method recomputed these figures of the plan and found them sound:
 slice area and utilization (54.1% at 184 um by 154 um), the macro array against

@@ -30,7 +30,7 @@ reports stands beside this table.
      - n/a
      - n/a
      - 46,666 to 52,157 cells
-     - :doc:`ranges`
+     - `ranges <ranges.rst>`__
    * - function-1
      - fd65cfb
      - slice
@@ -41,7 +41,7 @@ reports stands beside this table.
      - n/a
      - n/a
      - n/a
-     - :doc:`function-1`
+     - `function-1 <function-1.rst>`__
    * - function-2
      - 8ad5fb5
      - top
@@ -52,7 +52,7 @@ reports stands beside this table.
      - n/a
      - n/a
      - n/a
-     - :doc:`function-1`
+     - `function-1 <function-1.rst>`__
    * - place-1
      - adabc65
      - slice
@@ -63,7 +63,7 @@ reports stands beside this table.
      - n/a
      - n/a
      - 6,958 um2 cells, 35,166 um2 core
-     - :doc:`place-1`
+     - `place-1 <place-1.rst>`__
    * - place-2 (first)
      - 24f1ddc
      - top
@@ -74,7 +74,7 @@ reports stands beside this table.
      - n/a
      - n/a
      - 4,642 um2 cells
-     - :doc:`place-2`
+     - `place-2 <place-2.rst>`__
    * - place-2
      - adabc65
      - top
@@ -85,4 +85,4 @@ reports stands beside this table.
      - n/a
      - n/a
      - 4,659 um2 cells, die 800 x 426 um
-     - :doc:`place-2`
+     - `place-2 <place-2.rst>`__
