@@ -113,7 +113,8 @@ by the benches and the flow.
      - The macro inputs are launched from registers up the channel, so that
        wire and the grant multiplexer give the hold. Hold cells are counted at
        the first placement.
-     - hold at FF in the slice's first placement (not yet run)
+     - hold at FF in the slice's first placement (run place-1: 1,320 hold
+       cells)
    * - S1
      - All eight contexts are open when F1 of a new datagram arrives. F1 is
        forwarded and its key is not kept. A context is then freed, F2 of the
@@ -143,7 +144,8 @@ by the benches and the flow.
        reallocated only at zero, the sweep checks the count again as its free
        commits, and a fragment whose context was dropped is dropped and counted
        as invalid.
-     - slice bench ``backtoback``, and ``aging`` for the aging free
+     - slice bench ``orders`` (fragments in flight across an overlap drop),
+       and ``aging`` for the aging free
    * - S4
      - A 12-byte fragment at offset 0 with ``more`` set records units 0 and 1,
        and an 8-byte last fragment at offset 2 completes a 24-byte datagram
