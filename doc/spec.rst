@@ -650,6 +650,12 @@ macros. About 4,100 um² of cells after clock tree and repair (estimate) and
 11,240 um² of macros (sixteen of 16.72 um by 42 um) give a core of about
 28,400 um². The outline is 184 um by 154 um, which is 28,336 um² and 54.1%.
 
+The built slice is larger. Its placed cells cover 6,958 um² before the clock
+tree, because the buffer's launch registers, lane read registers and output
+stage take more than the estimate, so the floorplan script keeps the width,
+which the macro array fixes, and sets the height for 54%. The placed core is
+185.0 um by 190.1 um at 52.1% (run place-1).
+
 The spine edge is south. The macros fill the north part, flush with the north
 core edge, as four lane columns, lane 0 at the west. A lane column is two
 facing pairs of macros, with the west macro mirrored so that both pin edges
@@ -683,7 +689,8 @@ with 12 um channels between the slices. The north row is placed as drawn and
 the south row mirrored about the x axis, so that every spine edge faces the
 spine. Four slices and three channels are 772 um wide and two slices and the
 spine 338 um tall, so with the edge logic and pins the die is about 790 um by
-360 um. The spine carries about 710 signals past each column (the dispatch and
+360 um. With the built slice the die is 800.2 um by 425.5 um (run place-2).
+The spine carries about 710 signals past each column (the dispatch and
 drain buses and the control lines). The spine's 30 um offer 625 M4 and 468 M6
 tracks, so the buses take about two thirds of them and leave room for the
 column stage cells.
