@@ -175,6 +175,7 @@ module rsu_slice_tb;
   bit verbose;
   int errors_checked;
   bit expect_no_stall;
+  string no_stall_reason;
   int write_cycles[$];
   int stall_cycles;
 
@@ -539,7 +540,7 @@ module rsu_slice_tb;
     if (wr_tvalid && !wr_tready) begin
       stall_cycles++;
       if (expect_no_stall) begin
-        error("wr_tready low with no drain running");
+        error($sformatf("wr_tready low %s", no_stall_reason));
       end
     end
     if (wr_tvalid && wr_tready) begin
@@ -1369,7 +1370,9 @@ module rsu_slice_tb;
     tb_item item;
     bit [15:0] tunnel;
     bit [31:0] ident;
+    int flush_units[$];
     valid_percent = 100;
+    flush_units = '{2, 5, 9, 13, 17, 21, 25};
 
     // threshold: aged only once the age passes the limit, and a key match clears the age
     open_partial(3, opened);
@@ -1482,6 +1485,33 @@ module rsu_slice_tb;
     wait_drained("slow flush held past the limit");
     set_limit(0);
 
+    // three slow contexts with seven flushes each, held past a limit of 1 and then read slowly
+    set_limit(1);
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 3; n++) begin
+      slow_datagram = make_datagram(320);
+      foreach (flush_units[i]) begin
+        send(piece(slow_datagram, flush_units[i], 8 * flush_units[i] + 8), 2);
+      end
+    end
+    wait_sent();
+    repeat (6) begin
+      age_tick(40);
+    end
+    check_counts("slow flushes held past a limit of 1");
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
+    repeat (40) begin
+      age_tick(20);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_drained("slow flushes read under back-pressure");
+    repeat (2) begin
+      age_tick(40);
+    end
+    wait_drained("slow contexts aged after their flushes");
+    set_limit(0);
+
     // aged flushes under random back-pressure
     opened.delete();
     open_partial(6, opened);
@@ -1495,6 +1525,65 @@ module rsu_slice_tb;
     ready_percent = 30;
     age_out_all("aged under back-pressure");
     ready_mode = READY_ALWAYS;
+  endtask
+
+  // Seven one-beat flushes of a slow context fill the completion queue while dr_tready is low,
+  // so the last completions behind them find the job register busy and wait in the drain queue.
+  task automatic completion_backlog();
+    tb_datagram slow_datagram;
+    tb_datagram waiting[$];
+    int units[$];
+    int done_before;
+    int position;
+    ready_mode = READY_LOW;
+    valid_percent = 100;
+    done_before = seen_done;
+    slow_datagram = make_datagram(320);
+    units = '{2, 5, 9, 13, 17, 21, 25};
+    foreach (units[i]) begin
+      send(piece(slow_datagram, units[i], 8 * units[i] + 8), 2);
+    end
+    for (int n = 0; n < 7; n++) begin
+      tb_datagram datagram;
+      datagram = make_datagram(random_total(9, 200));
+      split_at(datagram, '{1});
+      send(datagram.fragments[0], 2);
+      waiting.push_back(datagram);
+    end
+    wait_sent();
+    wait_cycles(60);
+
+    // completions in an order unlike the context order
+    waiting.shuffle();
+    foreach (waiting[i]) begin
+      send(waiting[i].fragments[1], $urandom_range(2, 0));
+    end
+    wait_sent();
+    wait_cycles(60);
+    check_counts("completions held behind dr_tready low");
+    if (seen_done - done_before != 7 || observed.size() != 0 || capture != null) begin
+      error($sformatf("%0d completions and %0d packets seen while dr_tready was low",
+                      seen_done - done_before, observed.size()));
+    end
+
+    // released, the seven datagrams leave in completion order
+    matched.delete();
+    ready_mode = READY_RANDOM;
+    wait_drained("completions behind a full completion queue");
+    position = 0;
+    foreach (matched[i]) begin
+      if (matched[i].kind == PACKET_COMPLETE) begin
+        if (position >= waiting.size() || matched[i].ident != waiting[position].ident) begin
+          error($sformatf("complete datagram %0d left as %h/%h, out of completion order", position,
+                          matched[i].tunnel, matched[i].ident));
+        end
+        position++;
+      end
+    end
+    if (position != 7) begin
+      error($sformatf("%0d of 7 held completions left the slice", position));
+    end
+    age_out_all("completion backlog cleanup");
   endtask
 
   task automatic test_backpressure();
@@ -1520,6 +1609,7 @@ module rsu_slice_tb;
     wait_cycles(50);
     ready_mode = READY_RANDOM;
     wait_drained("full completion queue");
+    completion_backlog();
 
     valid_percent = 70;
     datagram = make_datagram(5200);
@@ -1535,9 +1625,90 @@ module rsu_slice_tb;
     ready_percent_vary = 1'b0;
   endtask
 
+  // Two datagrams written in turn in 64-byte pieces give every lane two words of one row in
+  // consecutive cycles and then move to the next row. A row then holds at most one stored word,
+  // so the input must not stall while the drain reads.
+  task automatic paired_rows();
+    tb_datagram big;
+    tb_datagram first;
+    tb_datagram second;
+    int stalls_before;
+    valid_percent = 100;
+    big = make_datagram(4096);
+    split_at(big, '{508});
+    send(big.fragments[0], 0);
+    first = make_datagram(4096);
+    second = make_datagram(4096);
+    wait_sent();
+    wait_cycles(30);
+    stalls_before = stall_cycles;
+    expect_no_stall = 1'b1;
+    no_stall_reason = "while no row of a write store can hold two words";
+    send(big.fragments[1], 0);
+    for (int k = 0; k < 63; k++) begin
+      send(piece(first, 8 * k, 64 * k + 64), 0);
+      send(piece(second, 8 * k + 4, 64 * k + 96), 0);
+    end
+    send(piece(first, 504, 4096), 0);
+    wait_sent();
+    expect_no_stall = 1'b0;
+    send(piece(second, 508, 4096), 0);
+    send(piece(second, 0, 32), 0);
+    wait_drained("paired rows against a 4 KB drain");
+    $display("INFO paired rows: %0d input stall cycles", stall_cycles - stalls_before);
+  endtask
+
+  // A 1 KB drain ends on row 3, so the next complete datagram can start on row 0 at once. Row 0
+  // writes of six other contexts keep that row's stores full, and the fragment [0, 3) that
+  // completes the datagram of the context under test lands among them, so its words can still
+  // be queued when its job comes up.
+  task automatic queued_word_trial(int target, int position);
+    tb_datagram big;
+    tb_datagram late;
+    tb_datagram fillers[$];
+    rsu_fragment stream[$];
+    int drain_context;
+    valid_percent = 100;
+    drain_context = target == 0 ? 1 : 0;
+
+    // contexts 0 to 7 taken in order
+    for (int c = 0; c < 8; c++) begin
+      if (c == target) begin
+        late = make_datagram(random_total(40, 160));
+        split_at(late, '{3});
+        send(late.fragments[1], 0);
+      end else if (c == drain_context) begin
+        big = make_datagram(1024);
+        split_at(big, '{124});
+        send(big.fragments[0], 0);
+      end else begin
+        tb_datagram filler;
+        filler = make_datagram(4096);
+        fillers.push_back(filler);
+        send(piece(filler, 0, 32), 0);
+      end
+    end
+    wait_sent();
+    wait_cycles(20);
+
+    for (int k = 1; k < 6; k++) begin
+      foreach (fillers[j]) begin
+        stream.push_back(piece(fillers[j], 16 * k, 128 * k + 32));
+      end
+    end
+    stream.insert(position, late.fragments[0]);
+    send(big.fragments[1], 0);
+    send_all(stream, 0);
+    wait_drained($sformatf("context %0d completed among row 0 writes at position %0d", target,
+                           position));
+    age_out_all("row 0 writers aged");
+  endtask
+
   task automatic test_drain4k();
     int worst;
+    int store_rows[$];
     worst = 0;
+    store_rows = '{0, 3};
     for (int round = 0; round < 2; round++) begin
       tb_datagram big;
       rsu_packet packet;
@@ -1584,8 +1755,8 @@ module rsu_slice_tb;
         worst = drain_cycles;
       end
     end
-    // every write word on row 0, so the queues fill behind the drain and the input stalls
-    begin
+    // every write word on one row, so the stores fill behind the drain and the input stalls
+    foreach (store_rows[n]) begin
       tb_datagram big;
       tb_datagram targets[$];
       rsu_packet packet;
@@ -1603,25 +1774,31 @@ module rsu_slice_tb;
       send(big.fragments[1], 0);
       for (int k = 0; k < 7; k++) begin
         foreach (targets[j]) begin
-          send(piece(targets[j], 16 * k, 128 * k + 32), 0);
+          send(piece(targets[j], 16 * k + 4 * store_rows[n], 128 * k + 32 * store_rows[n] + 32), 0);
         end
       end
-      wait_drained("4 KB drain against row 0 writes");
+      wait_drained($sformatf("4 KB drain against row %0d writes", store_rows[n]));
       foreach (matched[i]) begin
         if (matched[i].kind == PACKET_COMPLETE && matched[i].ident == big.ident) begin
           packet = matched[i];
         end
       end
       if (packet == null) begin
-        error("4 KB datagram not seen in the row 0 round");
+        error($sformatf("4 KB datagram not seen in the row %0d round", store_rows[n]));
       end else begin
-        $display("INFO 4 KB drain against row 0 writes: %0d cycles, %0d input stall cycles",
-                 packet.last_cycle - packet.first_cycle, stall_cycles - stalls_before);
+        $display("INFO 4 KB drain against row %0d writes: %0d cycles, %0d input stall cycles",
+                 store_rows[n], packet.last_cycle - packet.first_cycle, stall_cycles - stalls_before);
         if (packet.last_cycle - packet.first_cycle > worst) begin
           worst = packet.last_cycle - packet.first_cycle;
         end
       end
-      age_out_all("row 0 writes aged");
+      age_out_all($sformatf("row %0d writes aged", store_rows[n]));
+    end
+    paired_rows();
+    for (int target = 0; target < 8; target++) begin
+      for (int position = 14; position <= 28; position++) begin
+        queued_word_trial(target, position);
+      end
     end
     $display("FIGURE drain_cycles_4k %0d", worst);
     if (worst > 170) begin
@@ -1634,6 +1811,7 @@ module rsu_slice_tb;
     int latency;
     valid_percent = 100;
     expect_no_stall = 1'b1;
+    no_stall_reason = "with no drain running";
     foreach (datagram.fragments[i]) begin
       if (i != last) begin
         send(datagram.fragments[i], 0);
