@@ -86,3 +86,14 @@ reports stands beside this table.
      - n/a
      - 4,659 um2 cells, die 800 x 426 um
      - `place-2 <place-2.rst>`__
+   * - function-3
+     - 255f373
+     - slice
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `function-1 <function-1.rst>`__

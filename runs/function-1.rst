@@ -30,3 +30,16 @@ coverage was on, because two processes wrote the halves of one packed array.
 The fix in fd65cfb drives each array from one process. The top bench found
 that waiting drains were issued by context index rather than in completion
 order; 24f1ddc queues them.
+
+Run function-3, at commit 255f373, repeats the slice's mutants after three
+runs of the slice bench were sharpened for the survivors (``signoff run
+--only mutants``, 18 minutes). It catches 29 of 30 over all modules and 19 of
+20 in control logic. Survivors 6, 13 and 18 are caught now. Two remain:
+
+- 22 makes a write store's stall last one cycle longer after a row drops from
+  two stored words to one. The specification says when the stall rises but not
+  when it falls, so no check from the specification sees it.
+- 94 removes ``!job_busy`` from the sweep's test of a finished flush. By
+  reasoning over the RTL, ``job_busy`` is set only while ``flushing`` is set
+  and is cleared no later than it, so the mutant looks equivalent; this was not
+  proved.

@@ -26,7 +26,7 @@ Figures come from the run named in each row; the runs are described in
 | 4 KB drain at the top, top bench `drain4k` | at most 170 cycles | 128 | `function-2` | 8ad5fb5 |
 | slice bench, 12 runs | all pass | all pass | `function-1` | fd65cfb |
 | top bench, 10 runs | all pass | all pass | `function-2` | 8ad5fb5 |
-| slice mutants | 26 of 30, 14 of 20 in control | passed, 5 survivors | `function-1` | fd65cfb |
+| slice mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `function-3` | 255f373 |
 | top mutants | 26 of 30, 14 of 20 in control | 19 of 30 (missed, pending); control draw passed | `function-2` | 8ad5fb5 |
 | slice placed setup at SS, func, ideal clocks | within 5% of 943 ps (about -47 ps) | +25.3 ps | `place-1` | adabc65 |
 | slice hold at FF before repair | repaired | -12.6 ps, 1,320 hold cells | `place-1` | adabc65 |
