@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=slowpath",
-      "+test=aging"
+      "+test=aging",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -830,16 +830,24 @@ module rsu_top_tb;
 
   // resets, asserted and released away from the clock edges
   task automatic check_ready_after_reset();
-    for (int i = 0; i < 17; i++) begin
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       core_step();
       if (!core_rst_n) begin
         return;
       end
-      if (in_tready) begin
+      if (in_tready !== (edge_count == 3)) begin
+        fail($sformatf("in_tready %b after core_clk edge %0d of the release, expected to rise at edge 3", in_tready, edge_count));
         return;
       end
     end
-    fail("in_tready still low 16 core_clk cycles after core_rst_n rose");
+  endtask
+
+  task automatic core_release();
+    clear_of_edges();
+    core_rst_n = 1'b1;
+    fork
+      check_ready_after_reset();
+    join_none
   endtask
 
   task automatic core_reset_assert();
@@ -850,16 +858,15 @@ module rsu_top_tb;
     model_fragments_clear();
     model_age_limit = 200;
     model_reset();
+    for (int e = 0; e < EVENTS; e++) begin
+      count_base[e] = 0;
+    end
   endtask
 
   task automatic core_reset_pulse(real length_ns);
     core_reset_assert();
     #(length_ns);
-    clear_of_edges();
-    core_rst_n = 1'b1;
-    fork
-      check_ready_after_reset();
-    join_none
+    core_release();
   endtask
 
   task automatic reg_reset_pulse(real length_ns);
@@ -1019,13 +1026,13 @@ module rsu_top_tb;
   endtask
 
   // next in-order piece of a datagram, 1 to 7 units from its current unit
-  function automatic rsu_fragment next_piece(datagram_item datagram);
+  function automatic rsu_fragment next_piece(datagram_item datagram, int longest = 7);
     int first_unit;
     int end_unit;
     int total_units;
     total_units = (datagram.total + 7) / 8;
     first_unit = datagram.next_unit;
-    end_unit = first_unit + random_range(1, 7);
+    end_unit = first_unit + random_range(1, longest);
     if (end_unit > total_units) begin
       end_unit = total_units;
     end
@@ -1225,12 +1232,16 @@ module rsu_top_tb;
     end
   endfunction
 
-  task automatic wait_bist_done(int limit_cycles, logic [31:0] want, string what);
+  task automatic wait_bist_done(int limit_cycles, logic [31:0] want, string what, bit together = 1'b0);
     logic [31:0] status;
     longint      start;
     start = core_cycle;
     forever begin
       reg_read_word(ADDR_BIST_STATUS, status);
+      if (together && status[7:0] != 8'h00 && status[7:0] != 8'hFF) begin
+        fail($sformatf("%s: BIST_STATUS %h, slices started together from idle finished apart", what, status));
+        return;
+      end
       if (status[7:0] == 8'hFF) begin
         if (status !== want) begin
           fail($sformatf("%s: BIST_STATUS %h, expected %h", what, status, want));
@@ -1347,7 +1358,7 @@ module rsu_top_tb;
     start = core_cycle;
     model_bist_drop();
     reg_expect(ADDR_CONTROL, 32'h0, "BIST_START reads 0");
-    wait_bist_done(20000, 32'h0000_00FF, "BIST single pass");
+    wait_bist_done(20000, 32'h0000_00FF, "BIST single pass", 1'b1);
     if (core_cycle - start < 2560) begin
       fail($sformatf("BIST pass done after %0d core cycles, fewer than 10 x 256", core_cycle - start));
     end
@@ -1666,7 +1677,7 @@ module rsu_top_tb;
     reg_write_word(ADDR_CONTROL, 32'h1);
     reg_write_word(ADDR_CONTROL, 32'h0);
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
-    wait_bist_done(12000, 32'h0000_00FF, "virus");
+    wait_bist_done(12000, 32'h0000_00FF, "virus", 1'b1);
     random_traffic(24, 8, 1, 0);
     wait_drained(30000, "traffic after BIST");
     check_counters("virus");
@@ -1696,11 +1707,7 @@ module rsu_top_tb;
           send_fragment(datagram.fragments[0]);
         end
         #(5.0);
-        clear_of_edges();
-        core_rst_n = 1'b1;
-        fork
-          check_ready_after_reset();
-        join_none
+        core_release();
       end
     join
     traffic_stop = 1'b0;
@@ -1757,6 +1764,11 @@ module rsu_top_tb;
         release_time = $realtime;
         core_rst_n = 1'b1;
         reg_rst_n = 1'b1;
+        if (which != 1) begin
+          fork
+            check_ready_after_reset();
+          join_none
+        end
       end
     join
     ack_time = reg_ack_rise_time;
@@ -1899,12 +1911,20 @@ module rsu_top_tb;
           clear_of_edges();
           if (order == 0) begin
             core_rst_n = 1'b1;
+            fork
+              check_ready_after_reset();
+            join_none
           end else begin
             reg_rst_n = 1'b1;
           end
           #(7.7);
           clear_of_edges();
-          core_rst_n = 1'b1;
+          if (order != 0) begin
+            core_rst_n = 1'b1;
+            fork
+              check_ready_after_reset();
+            join_none
+          end
           reg_rst_n = 1'b1;
         end
       join
@@ -1914,6 +1934,263 @@ module rsu_top_tb;
       wait_drained(20000, "traffic after both resets");
       check_counters("after both resets");
     end
+  endtask
+
+  // table corners: six separate ranges, then each entry grows at its right end, then the gaps close
+  task automatic corner_range_fill(int slice);
+    datagram_item datagram;
+    int           order[$];
+    int           units;
+    datagram = new_datagram(slice, 8 * 17 + random_range(1, 300), 1, 1'b0);
+    units = (datagram.total + 7) / 8;
+    for (int i = 0; i < 6; i++) begin
+      send_fragment(piece(datagram, 3 * i, 3 * i + 1, 1'b1));
+    end
+    order = '{0, 1, 2, 3, 4, 5};
+    order.shuffle();
+    foreach (order[i]) begin
+      send_fragment(piece(datagram, 3 * order[i] + 1, 3 * order[i] + 2, 1'b1));
+    end
+    order = '{0, 1, 2, 3, 4};
+    order.shuffle();
+    foreach (order[i]) begin
+      send_fragment(piece(datagram, 3 * order[i] + 2, 3 * order[i] + 3, 1'b1));
+    end
+    send_fragment(piece(datagram, 17, units, 1'b0));
+  endtask
+
+  // `entry` separate ranges, then two back-to-back one-beat fragments, the second overlapping the first
+  function automatic void corner_overlap_setup(int entry, datagram_item datagram);
+    for (int i = 0; i < entry; i++) begin
+      send_fragment(piece(datagram, 3 * i, 3 * i + 1, 1'b1));
+    end
+  endfunction
+
+  // merged: the first grows entry - 1 at its right end and the second repeats that entry's old unit
+  function automatic void corner_overlap_pair(int entry, bit merged, datagram_item datagram);
+    if (merged && entry > 0) begin
+      send_fragment(piece(datagram, 3 * entry - 2, 3 * entry - 1, 1'b1));
+      send_fragment(piece(datagram, 3 * entry - 3, 3 * entry - 2, 1'b1));
+    end else begin
+      send_fragment(piece(datagram, 3 * entry, 3 * entry + 1, 1'b1));
+      send_fragment(piece(datagram, 3 * entry, 3 * entry + random_range(1, 2), 1'b1));
+    end
+  endfunction
+
+  // eight contexts in use, the last one turns slow over 4 KB while the others complete around its flush
+  task automatic corner_last_context_slow();
+    datagram_item sources[$];
+    datagram_item datagram;
+    int           pick;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i <= 7; i++) begin
+        if (i < 7) begin
+          datagram = new_datagram(s, random_range(100, 900), random_range(2, 4), 1'b1);
+        end else begin
+          datagram = new_datagram(s, random_range(4200, 6000), random_range(3, 5), 1'b0);
+        end
+        send_fragment(datagram.fragments[0]);
+        datagram.next_fragment = 1;
+        sources.push_back(datagram);
+      end
+    end
+
+    // the rest interleaved, each datagram's own fragments kept in order
+    while (sources.size() > 0) begin
+      pick = random_range(0, sources.size() - 1);
+      datagram = sources[pick];
+      if (datagram.next_fragment >= datagram.fragments.size()) begin
+        sources.delete(pick);
+        continue;
+      end
+      send_fragment(datagram.fragments[datagram.next_fragment]);
+      datagram.next_fragment++;
+      while (ingress_queue.size() >= 4) begin
+        core_step();
+      end
+    end
+  endtask
+
+  // a 4 KB drain while unaligned fragments of six other contexts arrive at full rate
+  task automatic corner_drain_writes(int slice);
+    datagram_item big;
+    datagram_item others[$];
+    rsu_fragment  fragment;
+    big = new_datagram(slice, 4096, random_range(1, 3), 1'b1);
+    others.push_back(new_datagram(slice, random_range(40, 200), 1, 1'b0));
+    for (int i = 1; i < 6; i++) begin
+      others.push_back(new_datagram(slice, random_range(200, 900), 1, 1'b0));
+    end
+    foreach (big.fragments[i]) begin
+      send_fragment(big.fragments[i]);
+    end
+    while (others.size() > 0) begin
+      for (int i = 0; i < others.size(); i++) begin
+        fragment = next_piece(others[i], 24);
+        send_fragment(fragment);
+        if (!fragment.more) begin
+          others.delete(i);
+          i--;
+        end
+      end
+      while (ingress_queue.size() >= 4) begin
+        core_step();
+      end
+    end
+  endtask
+
+  // a 4 KB drain while one-beat writes of six contexts all land in row 0, so that the row's queues
+  // back up behind the drain reads and the stall must hold the input
+  task automatic corner_drain_one_row(int slice);
+    datagram_item big;
+    datagram_item others[6];
+    rsu_fragment  flood[$];
+    rsu_fragment  rest[$];
+    big = new_datagram(slice, 4096, random_range(1, 3), 1'b1);
+    for (int i = 0; i < 6; i++) begin
+      others[i] = new_datagram(slice, 640 - random_range(0, 7), 1, 1'b0);
+    end
+    foreach (big.fragments[i]) begin
+      send_fragment(big.fragments[i]);
+    end
+
+    // five blocks of 16 units each, so that no datagram holds more than five separate ranges.
+    // Context 1 takes its other rows first and completes on its last row-0 word.
+    for (int j = 0; j < 5; j++) begin
+      send_fragment(piece(others[0], 16 * j + 4, 16 * j + 16, j != 4));
+      for (int i = 1; i < 6; i++) begin
+        flood.push_back(piece(others[i], 16 * j, 16 * j + 4, 1'b1));
+        rest.push_back(piece(others[i], 16 * j + 4, 16 * j + 16, j != 4));
+      end
+    end
+    flood.shuffle();
+    for (int j = 0; j < 5; j++) begin
+      flood.insert(6 + 4 * j, piece(others[0], 16 * j, 16 * j + 4, 1'b1));
+    end
+    foreach (flood[i]) begin
+      send_fragment(flood[i]);
+    end
+    foreach (rest[i]) begin
+      send_fragment(rest[i]);
+    end
+  endtask
+
+  // a read raised during a core reset runs in the first core cycle after it and sees reset values
+  task automatic read_across_core_reset(logic [7:0] addr, logic [31:0] want, string what);
+    logic [31:0] got;
+    bit          completed;
+    core_reset_assert();
+    fork
+      begin
+        #(3.0);
+        reg_access(1'b0, addr, '0, got, completed);
+      end
+      begin
+        #(reset_min_ns());
+        core_release();
+      end
+    join
+    if (!completed) begin
+      fail($sformatf("%s: read of %h across a core reset did not complete", what, addr));
+    end else if (got !== want) begin
+      fail($sformatf("%s: read of %h across a core reset gave %h, expected %h", what, addr, got, want));
+    end
+  endtask
+
+  task automatic run_corners();
+    datagram_item datagram;
+    datagram_item pending[SLICES];
+    ready_mode = 1;
+    ready_percent = 80;
+
+    // range table filled and merged at the left neighbour, fragments apart and back to back
+    for (int round = 0; round < 2; round++) begin
+      ingress_gap_percent = (round == 0) ? 100 : 0;
+      ingress_gap_max = 6;
+      for (int s = 0; s < SLICES; s++) begin
+        corner_range_fill(s);
+      end
+      wait_drained(20000, $sformatf("range fill round %0d", round));
+    end
+    check_counters("range fill");
+
+    // an overlap with the fragment just ahead, against each range entry
+    for (int entry = 0; entry < 6; entry++) begin
+      for (int merged = 0; merged < 2; merged++) begin
+        if (merged == 1 && entry == 0) begin
+          continue;
+        end
+        ingress_gap_percent = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          pending[s] = new_datagram(s, 400, 1, 1'b0);
+          corner_overlap_setup(entry, pending[s]);
+        end
+        wait_ingress_idle();
+        core_steps(12);
+        for (int s = 0; s < SLICES; s++) begin
+          corner_overlap_pair(entry, merged, pending[s]);
+        end
+        wait_drained(20000, $sformatf("overlap ahead at entry %0d", entry));
+        check_counters($sformatf("overlap ahead at entry %0d, merged %0d", entry, merged));
+      end
+    end
+
+    // drains against full-rate unaligned writes in every slice
+    ready_mode = 0;
+    ingress_gap_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        corner_drain_writes(s);
+        wait_drained(20000, $sformatf("drain against writes in slice %0d", s));
+      end
+    end
+    check_counters("drain against writes");
+    for (int s = 0; s < SLICES; s++) begin
+      corner_drain_one_row(s);
+      wait_drained(20000, $sformatf("drain against one row in slice %0d", s));
+    end
+    check_counters("drain against one row");
+
+    // the last context turns slow while the other seven complete. It stays slow until the BIST below
+    // drops it.
+    ready_mode = 1;
+    ingress_gap_percent = 0;
+    corner_last_context_slow();
+    wait_drained(40000, "last context slow");
+    check_counters("last context slow");
+
+    // BIST started while every slice holds a slow context whose flush waits for out_tready
+    ready_mode = 4;
+    for (int s = 0; s < SLICES; s++) begin
+      datagram = new_datagram(s, random_range(200, 600), 3, 1'b1);
+      send_fragment(datagram.fragments[0]);
+      datagram = new_datagram(s, random_range(200, 400), 1, 1'b0);
+      for (int i = 0; i < 7; i++) begin
+        send_fragment(piece(datagram, 2 * i, 2 * i + 1, 1'b1));
+      end
+    end
+    wait_ingress_idle();
+    core_steps(30);
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    model_bist_drop();
+    core_steps(random_range(20, 300));
+    ready_mode = 1;
+    ready_percent = 60;
+    wait_bist_done(30000, 32'h0000_00FF, "BIST behind held flushes");
+    wait_drained(20000, "flushes held across a BIST start");
+    check_counters("flushes held across a BIST start");
+
+    // BIST from idle, then the status and counters read across a core reset
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    model_bist_drop();
+    wait_bist_done(20000, 32'h0000_00FF, "BIST from idle", 1'b1);
+    read_across_core_reset(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS");
+    whole_datagrams(16);
+    wait_drained(20000, "traffic before a counter read across a reset");
+    read_across_core_reset(ADDR_COUNT_DONE, 32'h0, "COUNT_DONE");
+    reg_write_word(ADDR_CONTROL, 32'h2);
+    read_across_core_reset(ADDR_CONTROL, 32'h0, "CONTROL");
+    check_reset_values("after reads across core resets");
   endtask
 
   // main sequence
@@ -1943,8 +2220,7 @@ module rsu_top_tb;
       drain_process();
     join_none
     #(reset_min_ns() + 13.7);
-    clear_of_edges();
-    core_rst_n = 1'b1;
+    core_release();
     #(2.9);
     clear_of_edges();
     reg_rst_n = 1'b1;
@@ -1960,6 +2236,7 @@ module rsu_top_tb;
       "errors": run_errors();
       "slowpath": run_slowpath();
       "aging": run_aging();
+      "corners": run_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d packets and %0d beats checked, %0d beats sent, %0d core cycles",
@@ -1980,6 +2257,7 @@ module rsu_top_tb;
     case (name)
       "drain4k": watchdog_ns = 10000.0;
       "virus", "aging": watchdog_ns = 20000.0;
+      "corners": watchdog_ns = 90000.0;
       "random", "slowpath", "multislice": watchdog_ns = 30000.0;
       "backpressure", "errors", "registers": watchdog_ns = 40000.0;
       default: watchdog_ns = 120000.0;
