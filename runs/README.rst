@@ -97,3 +97,25 @@ reports stands beside this table.
      - n/a
      - n/a
      - `function-1 <function-1.rst>`__
+   * - function-4
+     - 75738c7
+     - top
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `function-1 <function-1.rst>`__
+   * - function-5
+     - 75738c7
+     - top
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `function-1 <function-1.rst>`__

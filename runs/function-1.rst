@@ -43,3 +43,17 @@ runs of the slice bench were sharpened for the survivors (``signoff run
   reasoning over the RTL, ``job_busy`` is set only while ``flushing`` is set
   and is cleared no later than it, so the mutant looks equivalent; this was not
   proved.
+
+Run function-4, at commit 75738c7, repeats the top's mutants after the top
+bench gained a ``corners`` run and exact checks of the reset release and of
+register reads across a core reset (1,305 s). It catches 27 of 30 over all
+modules (90%) and 16 of 20 in control logic (80%), so both bars pass. The
+survivors of the first draw are 9 (a queued-word flag of slice 4's lane 3 at
+the moment its job starts), 17 (a flush flag in slice 0's BIST idle test,
+which may not be observable at the ports; not proved) and 21 (bit 23 of a
+counter, which needs over 8 million events). Control survivors 90, 103, 107
+and 108 remain.
+
+Run function-5, at commit 75738c7, is ``signoff run --only lock,design,bench``
+on the top with its eleven runs: all pass (401 s), with
+``bench_drain_cycles_4k=128``.

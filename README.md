@@ -25,9 +25,9 @@ Figures come from the run named in each row; the runs are described in
 | first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `function-1` | fd65cfb |
 | 4 KB drain at the top, top bench `drain4k` | at most 170 cycles | 128 | `function-2` | 8ad5fb5 |
 | slice bench, 12 runs | all pass | all pass | `function-1` | fd65cfb |
-| top bench, 10 runs | all pass | all pass | `function-2` | 8ad5fb5 |
+| top bench, 11 runs | all pass | all pass | `function-5` | 75738c7 |
 | slice mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `function-3` | 255f373 |
-| top mutants | 26 of 30, 14 of 20 in control | 19 of 30 (missed, pending); control draw passed | `function-2` | 8ad5fb5 |
+| top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `function-4` | 75738c7 |
 | slice placed setup at SS, func, ideal clocks | within 5% of 943 ps (about -47 ps) | +25.3 ps | `place-1` | adabc65 |
 | slice hold at FF before repair | repaired | -12.6 ps, 1,320 hold cells | `place-1` | adabc65 |
 | top placed setup at SS, func, ideal clocks | within 5% of 943 ps | +45.1 ps, hold +7.1 ps | `place-2` | adabc65 |
@@ -46,16 +46,15 @@ Figures come from the run named in each row; the runs are described in
 Closed: the specification, the interface and the review table; the reference
 model; the RTL of both levels at full size with `RANGES` set to 6 from the
 synthesized counts; both benches passing on the RTL through `signoff`, with the
-slice's mutants inside the bars; the flow of both levels through detailed
+mutants of both levels inside the bars; the flow of both levels through detailed
 placement on the designed floorplans, with scan flops, stitched chains and
 placed timing inside 5% of the period; continuous integration.
 
 Open: clock trees, routing, GDS and the full sign-off at both levels (no full
-`signoff run` has been made yet, so the pending list holds only what the
-continuous-integration checks miss); IR drop and its maps; the flat timing,
+`signoff run` has been made yet, and the checks that continuous integration
+runs all pass, so there is no pending list); IR drop and its maps; the flat timing,
 insertion-delay and skew scripts; the scan shift and four-state simulations;
-coverage; RTL freeze. The top's mutants miss the bar over all modules (19 of
-30 caught) and stand in `signoff/pending`. The slice is about 1.7 times the
+coverage; RTL freeze. The slice is about 1.7 times the
 planned instance count and the top's own logic 2.3 times; the synthesized
 counts for each `RANGES` are in [runs/ranges.rst](runs/ranges.rst). Nothing is
 signed off.
@@ -93,7 +92,7 @@ when the content of its inputs changes):
 | `tb/` | the slice and top benches |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make files |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | the runs table, run records and pictures |
 | `scripts/` | the floorplan check and the continuous-integration steps |
