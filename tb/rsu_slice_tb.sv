@@ -179,7 +179,7 @@ module rsu_slice_tb;
   int write_cycles[$];
   int stall_cycles;
 
-  // helpers
+  // utility tasks
   function automatic void error(string text);
     errors++;
     $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
