@@ -119,3 +119,14 @@ reports stands beside this table.
      - n/a
      - n/a
      - `function-1 <function-1.rst>`__
+   * - function-6
+     - 48c5066
+     - slice
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `function-1 <function-1.rst>`__

@@ -57,3 +57,8 @@ and 108 remain.
 Run function-5, at commit 75738c7, is ``signoff run --only lock,design,bench``
 on the top with its eleven runs: all pass (401 s), with
 ``bench_drain_cycles_4k=128``.
+
+Run function-6, at commit 48c5066, is ``signoff run --only lock,design,bench`` on
+the slice with the sharpened bench: all twelve runs pass (990 s, most of it
+one C++ file of the Verilator build), with ``bench_drain_cycles_4k=127`` and
+``bench_first_beat_cycles=12``.

@@ -21,10 +21,10 @@ Figures come from the run named in each row; the runs are described in
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `function-1` | fd65cfb |
-| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `function-1` | fd65cfb |
-| 4 KB drain at the top, top bench `drain4k` | at most 170 cycles | 128 | `function-2` | 8ad5fb5 |
-| slice bench, 12 runs | all pass | all pass | `function-1` | fd65cfb |
+| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `function-6` | 48c5066 |
+| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `function-6` | 48c5066 |
+| 4 KB drain at the top, top bench `drain4k` | at most 170 cycles | 128 | `function-5` | 75738c7 |
+| slice bench, 12 runs | all pass | all pass | `function-6` | 48c5066 |
 | top bench, 11 runs | all pass | all pass | `function-5` | 75738c7 |
 | slice mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `function-3` | 255f373 |
 | top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `function-4` | 75738c7 |
