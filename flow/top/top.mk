@@ -18,11 +18,25 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_VIEWS := $(TOP_BUILD)/slice
 
-# The top reads the slice from these views, written from the placed slice.
+# The top's ECO, final stage, hand-off and sign-off read the slice from these
+# views, written from the routed slice.
 TOP_SLICE_VIEWS ?= $(TOP_VIEWS)
 SLICE_VIEWS := $(abspath $(TOP_SLICE_VIEWS))
 SLICE_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_SLICE_VIEWS)/rsu_slice_$(corner).lib)
 export SLICE_VIEWS
+
+# The top is floorplanned, placed, given its tree and routed on early views,
+# written from the slice at global route: the slice's abstract is the same
+# once it is routed (every routing layer is bloated in it), so the top need
+# not wait for the slice's detailed route. Those views carry the slice's
+# tree with placement parasitics; the top's ECO stage then repairs on the
+# views of the routed slice.
+TOP_EARLY_SLICE_ODB ?= $(SLICE_BUILD)/5_1_global_route.odb
+TOP_EARLY_VIEWS := $(TOP_BUILD)/slice_early
+EARLY_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_EARLY_VIEWS)/rsu_slice_$(corner).lib)
+$(TOP_BUILD)/%: export SLICE_VIEWS = $(abspath $(TOP_EARLY_VIEWS))
+$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
+  $(TOP_BUILD)/slice/%: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
 
 $(TOP_BUILD)/%: export SETTINGS = $(FLOW_DIR)/top/settings.tcl
 $(TOP_BUILD)/%: export SDC = $(abspath $(TOP_SDC))
@@ -57,6 +71,21 @@ $(TOP_VIEWS)/rsu_slice_typical.lib $(TOP_VIEWS)/rsu_slice_fast.lib: $(TOP_VIEWS)
 	@mkdir -p $(TOP_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) $(TOP_VIEW_ENV); \
 	  $(call openroad_stage,flow/common/views.tcl,$(TOP_SLICE_ODB),$@,$(TOP_LOGS)/views_$*.log)
 
+# early slice views, one corner a session
+.PHONY: top-early-views
+top-early-views: $(TOP_EARLY_VIEWS)/rsu_slice.lef $(EARLY_VIEW_FILES)
+
+$(TOP_STAMPS)/early_views: FORCE | $(TOP_EARLY_SLICE_ODB)
+	@$(call content_stamp,$@,$(TOP_EARLY_SLICE_ODB) $(TOP_SLICE_SDC) $(COMMON_TCL) flow/slice/settings.tcl flow/common/views.tcl)
+
+$(TOP_EARLY_VIEWS)/rsu_slice.lef $(TOP_EARLY_VIEWS)/rsu_slice_slow.lib &: $(TOP_STAMPS)/early_views
+	@mkdir -p $(TOP_EARLY_VIEWS); export CORNER=slow SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
+	  $(call openroad_stage,flow/common/views.tcl,$(TOP_EARLY_SLICE_ODB),$(TOP_EARLY_VIEWS)/rsu_slice_slow.lib,$(TOP_LOGS)/early_views_slow.log)
+
+$(TOP_EARLY_VIEWS)/rsu_slice_typical.lib $(TOP_EARLY_VIEWS)/rsu_slice_fast.lib: $(TOP_EARLY_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/early_views
+	@mkdir -p $(TOP_EARLY_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
+	  $(call openroad_stage,flow/common/views.tcl,$(TOP_EARLY_SLICE_ODB),$@,$(TOP_LOGS)/early_views_$*.log)
+
 # synthesis
 # The slice is a black box here; its copies are placed from its views.
 $(TOP_STAMPS)/synth: FORCE
@@ -75,8 +104,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
 	@grep -E '^ +[0-9]+ .*cells$$' $(TOP_REPORTS)/synth_stat.txt
 
 # floorplan, pins, grid and scan
-$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE | $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES)
-	@$(call content_stamp,$@,$< $(TOP_SLICE_VIEWS)/rsu_slice.lef $(TOP_TCL) flow/top/floorplan.tcl)
+$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE | $(TOP_EARLY_VIEWS)/rsu_slice.lef $(EARLY_VIEW_FILES)
+	@$(call content_stamp,$@,$< $(TOP_EARLY_VIEWS)/rsu_slice.lef $(TOP_TCL) flow/top/floorplan.tcl)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan | $(TOP_BUILD)/1_synth.v
 	@$(call openroad_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/1_synth.v,$@,$(TOP_LOGS)/2_1_floorplan.log)
@@ -106,7 +135,7 @@ $(TOP_BUILD)/2_4_scan.odb: $(TOP_STAMPS)/scan | $(TOP_BUILD)/2_3_grid.odb
 
 # placement
 $(TOP_STAMPS)/global_place: $(TOP_STAMPS)/scan FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/global_place.tcl $(TOP_SDC) $(SLICE_VIEW_FILES))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/global_place.tcl $(TOP_SDC) $(EARLY_VIEW_FILES))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_STAMPS)/global_place | $(TOP_BUILD)/2_4_scan.odb
 	@$(call openroad_stage,flow/common/global_place.tcl,$(TOP_BUILD)/2_4_scan.odb,$@,$(TOP_LOGS)/3_1_global_place.log)
@@ -138,11 +167,11 @@ top-clean:
 	rm -rf $(TOP_BUILD)
 
 # clock tree
-# The tree reads the slice's insertion delay from views of the routed slice.
+# The tree reads the slice's insertion delay from the early slow view, which
+# carries the slice's tree; set SLICE_TREE_BUILT to 0 for early views of a
+# slice without one.
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
-ifeq ($(notdir $(TOP_SLICE_ODB)),6_final.odb)
-SLICE_TREE_BUILT := 1
-endif
+SLICE_TREE_BUILT ?= 1
 $(TOP_BUILD)/%: export FINISH_SETTINGS = $(FLOW_DIR)/top/finish.tcl
 $(TOP_BUILD)/%: export SLICE_TREE_BUILT := $(SLICE_TREE_BUILT)
 
@@ -173,8 +202,8 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route | $(TOP_BUILD)/5_1
 	@grep -E '^route violations' $(TOP_LOGS)/5_2_detail_route.log
 
 # last violations on extracted wires
-$(TOP_STAMPS)/eco: $(TOP_STAMPS)/detail_route FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/eco.tcl $(TOP_SDC))
+$(TOP_STAMPS)/eco: $(TOP_STAMPS)/detail_route FORCE | $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES)
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/eco.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco | $(TOP_BUILD)/5_2_detail_route.odb
 	@$(call openroad_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$@,$(TOP_LOGS)/5_3_eco.log)
