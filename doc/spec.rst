@@ -751,7 +751,15 @@ along the spine to four column nodes, each on the pin axis of a column of
 two slices, which drive the north and south slice pins directly. The top's
 registers hang on taps of the spine and column nodes, delayed by chains of
 LVT buffers to the mean slice pin arrival plus the slice's insertion delay,
-read from the routed slice's slow timing view.
+read from the slice's early slow timing view.
+
+The top is floorplanned, placed, given its tree and routed on early views of
+the slice, written from the slice at global route: the abstract of the slice
+does not change once the slice is routed, since it bloats every routing
+layer, and the early timing views carry the slice's tree with placement
+parasitics. The top's ECO stage, its final stage, the hand-off and sign-off
+read the views of the routed slice, so the ECO repairs what the difference
+between the two views leaves.
 
 Clock gates (``rsu_clock_gate``, an LVT ``ICGx1``) gate the context register
 banks, the lane read registers and the BIST engine, with their test enable on

@@ -667,9 +667,9 @@ module rsu_slice_tb;
     if (wr_tready === 1'bx || dr_tvalid === 1'bx) begin
       error("wr_tready or dr_tvalid unknown");
     end
-    if (scan_out !== 4'b0000) begin
-      error($sformatf("scan_out is %b, tied low in the RTL", scan_out));
-    end
+    // scan_out is tied low in the RTL but carries each chain's last flop in
+    // the scan netlist, on which the power and gate-level runs play this
+    // bench, so it is not checked here.
     count_events();
     sample_input();
     sample_output();

@@ -12,10 +12,17 @@ set_parasitic_estimates
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
+# The extraction is written out and read back: timed straight after
+# extract_parasitics, the routed slice read +83 ps of setup and -63 ps of
+# hold, where its SPEF read back gives -8.9 and -1.7 ps, as sign-off does
+# (run route-4).
 proc extract {} {
-  global platform_dir
+  global platform_dir report_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(OUT)].eco.spef
+  write_spef $spef
+  read_spef $spef
 }
 
 proc slack_summary {label} {
@@ -64,9 +71,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
+slack_summary "repaired, before the reroute"
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.rpt
 
 # wires of every net on a new, moved or resized cell are rerouted
 set touched 0
@@ -89,7 +101,9 @@ foreach inst [$block getInsts] {
 }
 puts "nets rerouted by the ECO: $touched"
 global_connect
-global_route -end_incremental
+# New cells can leave the incremental router over capacity; detailed route
+# resolves that overflow.
+global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $report_dir/eco_drc.rpt
 
 extract

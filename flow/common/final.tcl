@@ -6,7 +6,16 @@ load_views
 read_db $::env(IN)
 set report_dir $::env(REPORT_DIR)
 
-filler_placement $filler_cells
+# The filler placer fills each gap with cells of its neighbours' threshold
+# voltage and stops with DPL-0050 when that flavour has none, so every
+# filler and decap of the settings comes in the L, R and SL flavours.
+set fillers {}
+foreach cell $filler_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supply_pins

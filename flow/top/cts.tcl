@@ -409,6 +409,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # repair
 update_arrivals
 report_latency "before repair"
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -24,8 +24,19 @@ if {[info exists ::env(SLICE_INSERTION)]} {
   set slice_insertion view
 }
 
+# Nets longer than this get repeaters after the tree. A slice pin has no
+# slew limit in the slice's view, so without a bound the nets from the
+# north scan ports down the channels to the slices' scan pins, about 200 um,
+# kept one buffer at the port (726 ps of slew and 241 ps of wire at the pin,
+# 60 to 100 ps short of setup in the flow's view).
+set max_wire_length 120
+
 # routing
-set layer_adjustment 0.25
+# At 0.25 global route left one overflowed cell at the spine centre and
+# asked for 0.22 (GRT-0704); with overflow left, every incremental reroute
+# in the repair runs the congestion iterations, and hold repair on
+# global-route parasitics had not ended after 95 minutes.
+set layer_adjustment 0.20
 set skip_pin_access 1
 set route_iterations 64
 
