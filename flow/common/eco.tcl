@@ -65,47 +65,39 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
-# where every instance stood, to find the nets that an edit touches
+# threshold-voltage swaps
+# Only swaps between the L, R and SL flavours of a cell are made: they keep
+# every pin where it is, so the routing stands. A repair that adds or moves
+# cells needs a reroute, and the detailed router, rerouting the touched nets
+# among the old wires, reported 709,393 and 771,922 violations a third of
+# the way through its first pass (run route-4), so hold is not repaired here.
 foreach inst [$block getInsts] {
-  set place([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation]]
+  set master_before([$inst getName]) [[$inst getMaster] getName]
 }
-
+# The router's incremental mode is opened for its callbacks on a swap
+# (without it, a swap in repair_timing ends in a crash in addDirtyNet) and
+# never closed, so nothing is rerouted.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-detailed_placement
-slack_summary "repaired, before the reroute"
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_size_down -skip_last_gasp
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![info exists master_before($name)]} {
+    error "eco: repair added $name ($master), which needs a reroute"
+  }
+  if {$master ne $master_before($name)} {
+    if {[regsub {_(L|R|SL)$} $master {} ] ne [regsub {_(L|R|SL)$} $master_before($name) {}]} {
+      error "eco: repair changed $name from $master_before($name) to $master, which needs a reroute"
+    }
+    incr swaps
+  }
+}
+puts "threshold-voltage swaps: $swaps"
+slack_summary "after the ECO"
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.rpt
-
-# wires of every net on a new, moved or resized cell are rerouted
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists place($name)] && $place($name) eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
-  }
-}
-puts "nets rerouted by the ECO: $touched"
-global_connect
-# New cells can leave the incremental router over capacity; detailed route
-# resolves that overflow.
-global_route -end_incremental -allow_congestion
-detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $report_dir/eco_drc.rpt
-
-extract
-slack_summary "after the ECO"
 write_db $::env(OUT)
