@@ -758,8 +758,14 @@ the slice, written from the slice at global route: the abstract of the slice
 does not change once the slice is routed, since it bloats every routing
 layer, and the early timing views carry the slice's tree with placement
 parasitics. The top's ECO stage, its final stage, the hand-off and sign-off
-read the views of the routed slice, so the ECO repairs what the difference
-between the two views leaves.
+read the views of the routed slice.
+
+The ECO stage on a routed database times it on its extraction written to
+SPEF and read back, and repairs setup by threshold-voltage swaps only, which
+keep every pin in place, so the routing stands. It adds no cell: a repair
+that adds cells needs a reroute, and rerouting the touched nets among the
+old wires did not converge. Hold misses left on the routed database are
+therefore open until such a reroute exists.
 
 Clock gates (``rsu_clock_gate``, an LVT ``ICGx1``) gate the context register
 banks, the lane read registers and the BIST engine, with their test enable on

@@ -220,3 +220,36 @@ reports stands beside this table.
      - n/a
      - 52.1% placed
      - `route-3 <route-3.rst>`__
+   * - route-4
+     - 1581427
+     - slice
+     - detailed route, ECO (5 threshold swaps), fill, GDS
+     - +1.8 (extracted, read back)
+     - 0
+     - -5.0 (extracted, flow view; sign-off below)
+     - none
+     - 0 after 8 passes, 0 antenna
+     - 56.4% routed (60,886 cells)
+     - `route-4 <route-4.rst>`__
+   * - route-5 (first)
+     - 91c0993
+     - top
+     - global route, stopped in hold repair
+     - -47.5 (clock tree)
+     - -123.8
+     - +9.3 (7,950 hold buffers)
+     - 1 cell at the spine centre
+     - n/a
+     - die 800 x 426 um
+     - `route-5 <route-5.rst>`__
+   * - route-5 (second)
+     - 30ab411
+     - top
+     - global route
+     - -68.0 (scan port nets)
+     - -129.5
+     - +10.1 (7,950 + 76 hold buffers, 717 long-wire buffers)
+     - none reported
+     - n/a
+     - die 800 x 426 um
+     - `route-5 <route-5.rst>`__

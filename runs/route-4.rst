@@ -56,6 +56,13 @@ ECO stage, five attempts (the ECO's thread count was ten):
    threshold-voltage swaps: 5
    after the ECO: worst slack setup SS 1.8 ps, hold FF -5.0 ps
 
+A first sign-off run on that database failed ``parasitics`` and ``lvs``
+(18 nets open, 9 wires missing from the GDS): every net on a swapped cell
+had lost its wires, since the router's callbacks in the ECO session drop
+the wires of a dirty net. The ECO now applies its swaps to a fresh copy of
+the routed database and writes that (13 cells swapped: 8 clock cells back
+to LVT and the 5 setup swaps), with the same slack report.
+
 The hold figure is the flow's own view (func clocks with ``scan_en`` free,
 so scan paths count in it); the worst endpoints are SRAM data inputs, whose
 views are typical only. Repairing hold on the routed database needs new

@@ -59,9 +59,37 @@ puts "clock cells swapped back to LVT: $swapped"
 # slack on extracted wires
 extract
 lassign [slack_summary "routed"] setup hold
+# The routed database is written from a fresh copy of the input with this
+# session's swaps applied: in this session the router's callbacks drop the
+# wires of every net on a cell that repair swaps, which left 18 nets open.
+proc write_swapped {} {
+  set block [ord::get_db_block]
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $::env(IN)
+  set copy_block [[$copy getChip] getBlock]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set copy_inst [$copy_block findInst [$inst getName]]
+    if {$copy_inst eq "NULL"} {
+      error "eco: [$inst getName] is not in the routed database"
+    }
+    if {[[$copy_inst getMaster] getName] ne [$master getName]} {
+      $copy_inst swapMaster [$copy findMaster [$master getName]]
+      incr swaps
+    }
+    $copy_inst setDoNotTouch [$inst isDoNotTouch]
+  }
+  foreach net [$block getNets] {
+    [$copy_block findNet [$net getName]] setDoNotTouch [$net isDoNotTouch]
+  }
+  puts "cells swapped in the routed database: $swaps"
+  odb::write_db $copy $::env(OUT)
+}
+
 if {$setup >= 0 && $hold >= 0} {
   puts "no violation, written without new routing"
-  write_db $::env(OUT)
+  write_swapped
   exit
 }
 
@@ -76,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 # The router's incremental mode is opened for its callbacks on a swap
 # (without it, a swap in repair_timing ends in a crash in addDirtyNet) and
-# never closed, so nothing is rerouted.
+# never closed; the swaps reach the output through write_swapped.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -skip_last_gasp
@@ -100,4 +128,4 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.rpt
-write_db $::env(OUT)
+write_swapped
