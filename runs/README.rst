@@ -221,7 +221,7 @@ reports stands beside this table.
      - 52.1% placed
      - `route-3 <route-3.rst>`__
    * - route-4
-     - 1581427
+     - bcf8064
      - slice
      - detailed route, ECO (5 threshold swaps), fill, GDS
      - +1.8 (extracted, read back)
@@ -253,3 +253,14 @@ reports stands beside this table.
      - n/a
      - die 800 x 426 um
      - `route-5 <route-5.rst>`__
+   * - signoff-1
+     - bcf8064
+     - slice
+     - full sign-off run (partial count)
+     - pass (36 of 36 slack items)
+     - 0
+     - pass
+     - n/a
+     - routing pass; drc not yet counted
+     - 56.4% routed
+     - `signoff-1 <signoff-1.rst>`__

@@ -9,10 +9,12 @@ round-robin across the slices. The design is built in ASAP7 for 1.06 GHz:
 the slice `rsu_slice` is hardened once and placed eight times in the top
 `rsu_top`, which holds the dispatch and drain spine and the register block.
 
-![placed slice](runs/pictures/slice_place.png)
+![routed slice](runs/pictures/slice_final.png)
 
-The placed slice (run `place-1`): sixteen macros in four lane columns at the
-north edge, the logic below them, and the pins on the south (spine) edge.
+The routed slice (run `route-4`, M2 to M9 of its GDS): sixteen macros in four
+lane columns at the north edge, the logic below them, and the pins on the
+south (spine) edge. The placed slice is in
+[runs/pictures/slice_place.png](runs/pictures/slice_place.png).
 
 ## Targets and results
 
@@ -35,19 +37,26 @@ placement or global-route parasitics, not on an extracted layout.
 | slice placed setup at SS, func, ideal clocks | within 5% of 943 ps | +25.3 ps | `place-1` | adabc65 |
 | top placed setup at SS, func, ideal clocks | within 5% of 943 ps | +45.1 ps, hold +7.1 ps | `place-2` | adabc65 |
 | slice setup and hold after global route (estimate) | closed | +6.2 ps at SS, +5.7 ps at FF, 13,808 hold buffers | `route-3` | 18f5928 |
+| slice setup and hold, routed and extracted, flow's view | closed | +1.8 ps at SS after 5 threshold swaps, -5.0 ps at FF | `route-4` | bcf8064 |
 | slice insertion delay (estimate) | 350 ps | 251 to 388 ps at SS | `cts-1` | 7d792b9 |
 | slice skew (estimate) | 80 ps | 137 ps at SS | `cts-1` | 7d792b9 |
-| top tree to the slice pins (estimate) | 245 ps share, 595 ps from the port | 326 ps, about 693 ps with the slice | `cts-2` | c99d955 |
-| slice detailed route | no violation | stopped with 8 (M4 spacing at macro pins) | `route-1` | 7d792b9 |
-| top detailed route | no violation | stopped in its first pass | `route-2` | c99d955 |
-| slice utilization (cells, taps, macros over core) | 54% | 52.1% placed | `place-1` | adabc65 |
-| SLVT share | at most 32% | slice 6.1%, top 2.1% (placed) | `place-1`, `place-2` | adabc65 |
-| slice cells | planned 26,000 | 44,667 synthesized, about 58,700 after global route | `route-1` | 7d792b9 |
+| top tree to the slice pins (estimate) | 245 ps share, 595 ps from the port | 326 ps, 707 ps with the slice's 381 ps (early view) | `route-5` | 30ab411 |
+| slice detailed route | no violation | 0 after 8 passes, 0 antenna violations | `route-4` | 18f5928 |
+| top global route, setup at SS | closed | -68.0 ps (scan port nets to the slices), hold +10.1 ps | `route-5` | 30ab411 |
+| top detailed route | no violation | not run on the current top (stopped in its first pass in `route-2`) | `route-2` | c99d955 |
+| scan shift through the routed slice's chains | all shift | 4 chains, 0 mismatches | `route-4` | bcf8064 |
+| control outputs after reset, routed slice netlist | none unknown | none unknown | `route-4` | bcf8064 |
+| slice utilization (cells, taps, macros over core) | 54% (within 2 points) | 56.4% routed, 52.1% placed | `route-4` | bcf8064 |
+| SLVT share | at most 32% | slice 5.0% routed, top 2.1% placed | `route-4`, `place-2` | bcf8064 |
+| slice cells | planned 26,000 | 44,667 synthesized, 60,886 routed (13,808 of them hold buffers) | `route-4` | bcf8064 |
 | top cells of its own | planned 12,000 | 27,985 synthesized, 31,125 placed | `place-2` | adabc65 |
 | static IR drop, virus power x 1.25 | 3% per rail (2.4% at 1x; slice 0.6%, top 1.8%) | not run | | |
 | clock buffers and inverters in that run | 2.5% (2.0% at 1x) | not run | | |
-| setup and hold in both modes after the grid, extracted | closed | not run | | |
-| full `signoff run` at each level | SIGNOFF PASS | not run | | |
+| slice setup and hold in both modes, sign-off's extraction | not negative | pass, 36 of 36 items | `signoff-1` | bcf8064 |
+| top setup and hold after the grid, extracted | closed | not run | | |
+| full `signoff run`, slice | SIGNOFF PASS | electrical and clocks fail (clock-pin slew); the rest see `signoff-1` | `signoff-1` | bcf8064 |
+| full `signoff run`, top | SIGNOFF PASS | not run | | |
+| SRAM power in the virus run | at least 3.0 mW each | 2.992 to 2.994 mW (sign-off's power table) | `signoff-1` | bcf8064 |
 
 ## What is closed and what is open
 
@@ -57,7 +66,9 @@ benches passing on the RTL through `signoff`, with coverage above 99% of lines
 and branches and the mutants of both levels inside the bars; scan with four
 slice chains and nine top chains, and the scan shift and four-state reset
 simulations that check them; the stage scripts of both levels from synthesis
-to GDS, with an ECO stage and the hand-off views; the project's sign-off
+to GDS, with an ECO stage and the hand-off views (the top's floorplan,
+placement, tree and routing read early views of the slice at global route,
+and its ECO and later stages the routed slice's); the project's sign-off
 scripts (flat timing, IR sum with maps, SRAM power, SLVT share, utilization)
 and `make signoff`. The scan shift, reset, flat timing, SLVT, utilization and
 SRAM power checks were each seen failing on a bad input; the IR sum was seen
@@ -65,20 +76,35 @@ failing only on stand-in inputs, with a development copy that named its own
 clock cells, since no level had a clock tree and sign-off outputs together.
 Continuous integration runs coverage.
 
-Open: no level is routed. The slice's detailed route stopped at eight M4
-spacing faults where the north macros abut the south macros; the floorplan
-now leaves a 2.16 um gap, and the slice was rebuilt with it through global
-route (run route-3); its detailed route is still to run. The top was routed
-globally on the slice's clock-tree views, and its detailed route was stopped
-in its first pass. So there is no GDS, no full
-`signoff run` at either level, and the flat timing, IR-sum and SRAM power
-scripts have run only on stand-in data. The clock trees miss their targets on
-the estimates: the slice's insertion delay and skew and the top's share (see
-[signoff/pending](signoff/pending)). The hold repair at both levels is heavy
-(13,808 buffers in the slice). The slice is about 1.7 times the planned
-instance count and the top's own logic 2.3 times; the synthesized counts for
-each `RANGES` are in [runs/ranges.rst](runs/ranges.rst). Nothing is signed
-off.
+Open: the slice is routed to GDS (run route-4, commit bcf8064): detailed
+route clean in eight passes, an ECO of five threshold-voltage swaps (setup
++1.8 ps at SS in the flow's view), fill and GDS. A full `signoff run` on it
+was started at that commit; the checks that had reported when these figures
+were written are: lock, design, placement, size, structure, grid, equiv,
+crossings, LVS, parasitics, slack (36 of 36, both modes, every corner),
+corners, macros, exceptions, constrained, sdc, bench (15 of 15), coverage,
+routing and power pass; electrical fails (slew up to 0.344 ns at SS against
+0.32 at the clock pins of lane 3's clock gates) and clocks fails (clock-pin
+slew 102.9 ps at TT against 60). Its verdict, DRC, IR, gate-level, RTL
+match and mutants are in [runs/signoff-1.rst](runs/signoff-1.rst) when the
+run has ended. In that run's power check each SRAM draws 2.99 mW against the
+3.0 mW that the virus run must reach. Utilization of the routed slice is
+56.4% against 54% within 2 points.
+
+The top is not routed: it was placed and routed globally on early views of
+the slice (run route-5), and misses setup by 68 ps on the nets from the
+north scan ports down to the slices' scan pins; its detailed route, ECO,
+GDS and sign-off run have not run. So the flat timing and IR-sum scripts
+have run only on stand-in data, and `make signoff` has not run end to end.
+The clock trees miss their targets: the slice's insertion delay and skew
+(estimates of run cts-1) and the top's share (326 ps against 245). Hold
+repair on the routed database is not done, since a reroute of the touched
+nets among the old wires did not converge (run route-4); the flow's own
+view reads -5.0 ps at FF there, at SRAM data inputs, where sign-off's modes
+pass. The slice is about 2.3 times the planned instance count after routing
+(13,808 hold buffers) and the top's own logic 2.3 times; the synthesized
+counts for each `RANGES` are in [runs/ranges.rst](runs/ranges.rst). Every
+miss is listed in [signoff/pending](signoff/pending). Nothing is signed off.
 
 ## Tools
 
@@ -103,6 +129,7 @@ when the content of its inputs changes):
 | `make slice-check` | the floorplan and scan targets held on the placed slice |
 | `make slice-final` | the slice's clock tree, global and detailed route, ECO, fill and GDS |
 | `make top-views` | the slice's LEF and Liberty, one corner per session, from the routed slice |
+| `make top-early-views` | the same from the slice at global route, for the top's placement and routing |
 | `make top-timing` | the top placed on the slice's views, with its timing report |
 | `make top-final` | the top's clock tree, routing, ECO, fill and GDS with the slice merged |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
