@@ -6,7 +6,8 @@ reached; timing is at SS for setup and FF for hold, in func mode with
 placement parasitics and ideal clocks before the clock tree, and in the
 flow's own mode (``scan_en`` free) with propagated clocks and the stage's own
 parasitic estimate after it. A record of each run with its
-reports stands beside this table.
+reports stands beside this table. ``signoff.csv`` holds the main figures
+of the sign-off runs, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -256,11 +257,11 @@ reports stands beside this table.
    * - signoff-1
      - bcf8064
      - slice
-     - full sign-off run (partial count)
+     - full sign-off run: SIGNOFF FAIL (ir, clocks, electrical)
      - pass (36 of 36 slack items)
      - 0
      - pass
      - n/a
-     - routing pass; drc not yet counted
+     - drc and routing pass
      - 56.4% routed
      - `signoff-1 <signoff-1.rst>`__

@@ -4,7 +4,7 @@ signoff-1: the first full sign-off run on the routed slice
 ``signoff run signoff/rsu_slice.toml -j 8 --record`` on the routed slice of
 run route-4 (commit bcf8064), both modes (``func``, ``shift``), the
 ``virus`` run as the power workload. The lines below are the command's own,
-as far as the run had reported when this record was written:
+in the order they reported:
 
 .. code-block:: text
 
@@ -48,5 +48,37 @@ same in every macro to 0.01%, which suggests every macro is accessed in every
 cycle already; what is left is the data and address pins' toggling, whose
 share was not examined.
 
-The verdict and the checks still running at this count (drc, ir, gatesim,
-rtl, mutants, levels, goals, record) are not recorded here.
+The run ended with these lines:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 3659 s
+         fail drop/VDD: 1.478 % (at most 0.6), 10.3 mV at delaybuf_4_core_clk (160.272, 147.15)
+         fail drop/VSS: 1.2087 % (at most 0.6), 8.46 mV at delaybuf_4_core_clk (160.272, 147.42)
+         note: static, with ideal supplies: VDD over its 17 pin shapes on M7; VSS over its 17 pin shapes on M7
+   PASS  gatesim      24 of 24 items passed, 3797 s
+   PASS  drc          3 of 3 items passed, 3841 s
+   PASS  mutants      2 of 2 items passed, 3913 s
+         note: survivor 22 (all): rtl/slice/rsu_write_queue.sv:202: bit 0 of a constant inverted in 'row_count[r] == 2'd3'
+         note: survivor 94 (control): rtl/slice/rsu_aging.sv:39: '!job_busy[sweep_context]' stuck at 1
+   PASS  rtl          7 of 7 items passed, 3933 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL rsu_slice (not signed off): 25 passed; failed: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's static drop at virus power is 1.48% on VDD and 1.21% on VSS,
+against the slice's 0.6% share, with the supplies ideal at the slice's M7
+pin shapes; the worst point is in the logic below the macros, at a delay
+buffer of the register tree's root. The slice grid (M1 and M2 rails, M5
+and M6 straps, M7 pins) is therefore about 2.5 times too resistive for this
+power, or too sparse where the logic is densest; its straps and the rails'
+vias are the next work, judged on this check. No IR map was drawn from this
+run.
+
+The project's SRAM power script, run on this run's output afterwards:
+
+.. code-block:: text
+
+   SRAM power: 16 macros, 2.992 to 2.994 mW (limit 3.0 mW)
+   SRAM power: FAIL (16 below 3.0 mW)
+
+The mutants' two survivors were not answered this session.

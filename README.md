@@ -50,11 +50,11 @@ placement or global-route parasitics, not on an extracted layout.
 | SLVT share | at most 32% | slice 5.0% routed, top 2.1% placed | `route-4`, `place-2` | bcf8064 |
 | slice cells | planned 26,000 | 44,667 synthesized, 60,886 routed (13,808 of them hold buffers) | `route-4` | bcf8064 |
 | top cells of its own | planned 12,000 | 27,985 synthesized, 31,125 placed | `place-2` | adabc65 |
-| static IR drop, virus power x 1.25 | 3% per rail (2.4% at 1x; slice 0.6%, top 1.8%) | not run | | |
+| static IR drop, virus power x 1.25 | 3% per rail (2.4% at 1x; slice 0.6%, top 1.8%) | slice alone at virus power: VDD 1.48%, VSS 1.21% (sign-off's ir); summed over the levels: not run | `signoff-1` | bcf8064 |
 | clock buffers and inverters in that run | 2.5% (2.0% at 1x) | not run | | |
 | slice setup and hold in both modes, sign-off's extraction | not negative | pass, 36 of 36 items | `signoff-1` | bcf8064 |
 | top setup and hold after the grid, extracted | closed | not run | | |
-| full `signoff run`, slice | SIGNOFF PASS | electrical and clocks fail (clock-pin slew); the rest see `signoff-1` | `signoff-1` | bcf8064 |
+| full `signoff run`, slice | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; ir, clocks and electrical fail | `signoff-1` | bcf8064 |
 | full `signoff run`, top | SIGNOFF PASS | not run | | |
 | SRAM power in the virus run | at least 3.0 mW each | 2.992 to 2.994 mW (sign-off's power table) | `signoff-1` | bcf8064 |
 
@@ -78,18 +78,16 @@ Continuous integration runs coverage.
 
 Open: the slice is routed to GDS (run route-4, commit bcf8064): detailed
 route clean in eight passes, an ECO of five threshold-voltage swaps (setup
-+1.8 ps at SS in the flow's view), fill and GDS. A full `signoff run` on it
-was started at that commit; the checks that had reported when these figures
-were written are: lock, design, placement, size, structure, grid, equiv,
-crossings, LVS, parasitics, slack (36 of 36, both modes, every corner),
-corners, macros, exceptions, constrained, sdc, bench (15 of 15), coverage,
-routing and power pass; electrical fails (slew up to 0.344 ns at SS against
-0.32 at the clock pins of lane 3's clock gates) and clocks fails (clock-pin
-slew 102.9 ps at TT against 60). Its verdict, DRC, IR, gate-level, RTL
-match and mutants are in [runs/signoff-1.rst](runs/signoff-1.rst) when the
-run has ended. In that run's power check each SRAM draws 2.99 mW against the
-3.0 mW that the virus run must reach. Utilization of the routed slice is
-56.4% against 54% within 2 points.
++1.8 ps at SS in the flow's view), fill and GDS. The full `signoff run` on it (run signoff-1) ends SIGNOFF FAIL: 25 checks
+pass, among them DRC, LVS, routing, slack (36 of 36, both modes, every
+corner), gatesim, rtl, bench, coverage, mutants and power; three fail. The
+slice's static drop at virus power is 1.48% on VDD and 1.21% on VSS against
+its 0.6% share (ir); Liberty slew reaches 0.344 ns at SS against 0.32 at the
+clock pins of lane 3's clock gates (electrical); clock-pin slew reaches
+102.9 ps at TT against 60 (clocks). In that run each SRAM draws 2.99 mW
+against the 3.0 mW that the virus run must reach (the project's SRAM power
+script fails). Utilization of the routed slice is 56.4% against 54% within
+2 points.
 
 The top is not routed: it was placed and routed globally on early views of
 the slice (run route-5), and misses setup by 68 ps on the nets from the
