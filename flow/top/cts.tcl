@@ -411,7 +411,7 @@ update_arrivals
 report_latency "before repair"
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 global_connect

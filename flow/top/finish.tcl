@@ -8,7 +8,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_segment 220.0
 set clock_wire_layer M7
 set clock_trunk_rule {M2:M7 *2}
+# Hold is repaired at the tree stage on placement estimates and again on
+# the global route. A margin of 40 ps at the tree stage asked for over 9,782
+# buffers at 12,929 endpoints and stopped at the buffer bound (RSZ-0060).
 set hold_margin 12
+set hold_buffer_percent 40
 set setup_margin 10
 
 # slice insertion delay
@@ -28,8 +32,11 @@ if {[info exists ::env(SLICE_INSERTION)]} {
 # slew limit in the slice's view, so without a bound the nets from the
 # north scan ports down the channels to the slices' scan pins, about 200 um,
 # kept one buffer at the port (726 ps of slew and 241 ps of wire at the pin,
-# 60 to 100 ps short of setup in the flow's view).
-set max_wire_length 120
+# 60 to 100 ps short of setup in the flow's view). At 120 um (run route-5)
+# the routed nets ran longer than placed, and the last span, from a
+# repeater 120 um down the channel to the pin, again gave 662 ps of slew
+# and 219 ps of wire; 60 um leaves room for that detour.
+set max_wire_length 60
 
 # routing
 # At 0.25 global route left one overflowed cell at the spine centre and
@@ -37,7 +44,6 @@ set max_wire_length 120
 # in the repair runs the congestion iterations, and hold repair on
 # global-route parasitics had not ended after 95 minutes.
 set layer_adjustment 0.20
-set skip_pin_access 1
 set route_iterations 64
 
 # finishing

@@ -25,16 +25,24 @@ SLICE_VIEWS := $(abspath $(TOP_SLICE_VIEWS))
 SLICE_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_SLICE_VIEWS)/rsu_slice_$(corner).lib)
 export SLICE_VIEWS
 
-# The top is floorplanned, placed, given its tree and routed on early views,
-# written from the slice at global route: the slice's abstract is the same
-# once it is routed (every routing layer is bloated in it), so the top need
-# not wait for the slice's detailed route. Those views carry the slice's
-# tree with placement parasitics; the top's ECO stage then repairs on the
-# views of the routed slice.
+# The top is floorplanned, placed, given its tree and routed on the views of
+# the routed slice. With TOP_EARLY=1 it uses early views instead, written
+# from the slice at global route, so that it need not wait for the slice's
+# detailed route: the abstract differs only in the obstructions' top edge
+# (every routing layer is bloated in it), but the early views' clock tree
+# has placement parasitics, and their insertion delay read 381.4 ps at SS
+# against 337.9 ps from the routed slice's views (mean of the shortest and
+# longest clock-tree path), so a top balanced on them is 43 ps off. The
+# top's ECO and later stages always read the routed slice's views.
+TOP_EARLY ?= 0
 TOP_EARLY_SLICE_ODB ?= $(SLICE_BUILD)/5_1_global_route.odb
-TOP_EARLY_VIEWS := $(TOP_BUILD)/slice_early
-EARLY_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_EARLY_VIEWS)/rsu_slice_$(corner).lib)
-$(TOP_BUILD)/%: export SLICE_VIEWS = $(abspath $(TOP_EARLY_VIEWS))
+ifeq ($(TOP_EARLY),1)
+PLACE_VIEWS := $(TOP_BUILD)/slice_early
+else
+PLACE_VIEWS := $(TOP_SLICE_VIEWS)
+endif
+PLACE_VIEW_FILES := $(foreach corner,slow typical fast,$(PLACE_VIEWS)/rsu_slice_$(corner).lib)
+$(TOP_BUILD)/%: export SLICE_VIEWS = $(abspath $(PLACE_VIEWS))
 $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
   $(TOP_BUILD)/slice/%: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
 
@@ -71,20 +79,22 @@ $(TOP_VIEWS)/rsu_slice_typical.lib $(TOP_VIEWS)/rsu_slice_fast.lib: $(TOP_VIEWS)
 	@mkdir -p $(TOP_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) $(TOP_VIEW_ENV); \
 	  $(call openroad_stage,flow/common/views.tcl,$(TOP_SLICE_ODB),$@,$(TOP_LOGS)/views_$*.log)
 
-# early slice views, one corner a session
+# early slice views, one corner a session (TOP_EARLY=1 only)
+ifeq ($(TOP_EARLY),1)
 .PHONY: top-early-views
-top-early-views: $(TOP_EARLY_VIEWS)/rsu_slice.lef $(EARLY_VIEW_FILES)
+top-early-views: $(PLACE_VIEWS)/rsu_slice.lef $(PLACE_VIEW_FILES)
 
 $(TOP_STAMPS)/early_views: FORCE | $(TOP_EARLY_SLICE_ODB)
 	@$(call content_stamp,$@,$(TOP_EARLY_SLICE_ODB) $(TOP_SLICE_SDC) $(COMMON_TCL) flow/slice/settings.tcl flow/common/views.tcl)
 
-$(TOP_EARLY_VIEWS)/rsu_slice.lef $(TOP_EARLY_VIEWS)/rsu_slice_slow.lib &: $(TOP_STAMPS)/early_views
-	@mkdir -p $(TOP_EARLY_VIEWS); export CORNER=slow SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
-	  $(call openroad_stage,flow/common/views.tcl,$(TOP_EARLY_SLICE_ODB),$(TOP_EARLY_VIEWS)/rsu_slice_slow.lib,$(TOP_LOGS)/early_views_slow.log)
+$(PLACE_VIEWS)/rsu_slice.lef $(PLACE_VIEWS)/rsu_slice_slow.lib &: $(TOP_STAMPS)/early_views
+	@mkdir -p $(PLACE_VIEWS); export CORNER=slow SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
+	  $(call openroad_stage,flow/common/views.tcl,$(TOP_EARLY_SLICE_ODB),$(PLACE_VIEWS)/rsu_slice_slow.lib,$(TOP_LOGS)/early_views_slow.log)
 
-$(TOP_EARLY_VIEWS)/rsu_slice_typical.lib $(TOP_EARLY_VIEWS)/rsu_slice_fast.lib: $(TOP_EARLY_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/early_views
-	@mkdir -p $(TOP_EARLY_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
+$(PLACE_VIEWS)/rsu_slice_typical.lib $(PLACE_VIEWS)/rsu_slice_fast.lib: $(PLACE_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/early_views
+	@mkdir -p $(PLACE_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
 	  $(call openroad_stage,flow/common/views.tcl,$(TOP_EARLY_SLICE_ODB),$@,$(TOP_LOGS)/early_views_$*.log)
+endif
 
 # synthesis
 # The slice is a black box here; its copies are placed from its views.
@@ -104,8 +114,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
 	@grep -E '^ +[0-9]+ .*cells$$' $(TOP_REPORTS)/synth_stat.txt
 
 # floorplan, pins, grid and scan
-$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE | $(TOP_EARLY_VIEWS)/rsu_slice.lef $(EARLY_VIEW_FILES)
-	@$(call content_stamp,$@,$< $(TOP_EARLY_VIEWS)/rsu_slice.lef $(TOP_TCL) flow/top/floorplan.tcl)
+$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE | $(PLACE_VIEWS)/rsu_slice.lef $(PLACE_VIEW_FILES)
+	@$(call content_stamp,$@,$< $(PLACE_VIEWS)/rsu_slice.lef $(TOP_TCL) flow/top/floorplan.tcl)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan | $(TOP_BUILD)/1_synth.v
 	@$(call openroad_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/1_synth.v,$@,$(TOP_LOGS)/2_1_floorplan.log)
@@ -135,7 +145,7 @@ $(TOP_BUILD)/2_4_scan.odb: $(TOP_STAMPS)/scan | $(TOP_BUILD)/2_3_grid.odb
 
 # placement
 $(TOP_STAMPS)/global_place: $(TOP_STAMPS)/scan FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/global_place.tcl $(TOP_SDC) $(EARLY_VIEW_FILES))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/common/global_place.tcl $(TOP_SDC) $(PLACE_VIEW_FILES))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_STAMPS)/global_place | $(TOP_BUILD)/2_4_scan.odb
 	@$(call openroad_stage,flow/common/global_place.tcl,$(TOP_BUILD)/2_4_scan.odb,$@,$(TOP_LOGS)/3_1_global_place.log)
@@ -167,9 +177,9 @@ top-clean:
 	rm -rf $(TOP_BUILD)
 
 # clock tree
-# The tree reads the slice's insertion delay from the early slow view, which
-# carries the slice's tree; set SLICE_TREE_BUILT to 0 for early views of a
-# slice without one.
+# The tree reads the slice's insertion delay from the slow view that the top
+# is placed on, which carries the slice's tree; set SLICE_TREE_BUILT to 0
+# for views of a slice without one.
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 SLICE_TREE_BUILT ?= 1
 $(TOP_BUILD)/%: export FINISH_SETTINGS = $(FLOW_DIR)/top/finish.tcl
@@ -187,18 +197,27 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_STAMPS)/cts | $(TOP_BUILD)/3_3_detail_place.odb
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 
 # routing
+# The top repairs hold on its global route in a session of its own (see
+# flow/top/global_route.tcl).
 $(TOP_STAMPS)/global_route: $(TOP_STAMPS)/cts FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/global_route.tcl $(TOP_SDC))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/global_route.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_STAMPS)/global_route | $(TOP_BUILD)/4_1_cts.odb
-	@$(call openroad_stage,flow/common/global_route.tcl,$(TOP_BUILD)/4_1_cts.odb,$@,$(TOP_LOGS)/5_1_global_route.log)
+	@$(call openroad_stage,flow/top/global_route.tcl,$(TOP_BUILD)/4_1_cts.odb,$@,$(TOP_LOGS)/5_1_global_route.log)
 	@grep -E '^(worst slack|tns)|Total .*overflow|^\[INFO GRT-0096\]' $(TOP_LOGS)/5_1_global_route.log || true
 
-$(TOP_STAMPS)/detail_route: $(TOP_STAMPS)/global_route FORCE
+$(TOP_STAMPS)/route_hold: $(TOP_STAMPS)/global_route FORCE
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/route_hold.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/5_1_route_hold.odb: $(TOP_STAMPS)/route_hold | $(TOP_BUILD)/5_1_global_route.odb
+	@$(call openroad_stage,flow/top/route_hold.tcl,$(TOP_BUILD)/5_1_global_route.odb,$@,$(TOP_LOGS)/5_1_route_hold.log)
+	@grep -E '^(worst slack|tns)' $(TOP_LOGS)/5_1_route_hold.log
+
+$(TOP_STAMPS)/detail_route: $(TOP_STAMPS)/route_hold FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/detail_route.tcl)
 
-$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route | $(TOP_BUILD)/5_1_global_route.odb
-	@$(call openroad_stage,flow/common/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$@,$(TOP_LOGS)/5_2_detail_route.log)
+$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route | $(TOP_BUILD)/5_1_route_hold.odb
+	@$(call openroad_stage,flow/common/detail_route.tcl,$(TOP_BUILD)/5_1_route_hold.odb,$@,$(TOP_LOGS)/5_2_detail_route.log)
 	@grep -E '^route violations' $(TOP_LOGS)/5_2_detail_route.log
 
 # last violations on extracted wires
@@ -220,7 +239,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_3_eco.odb
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
 	@$(call gds_stream,rsu_top,$(abspath $(TOP_BUILD)/6_final.def),$(abspath $@),$(abspath $(TOP_SLICE_VIEWS)/rsu_slice.lef),$(abspath $(TOP_SLICE_GDS)),$(TOP_LOGS)/6_2_gds.log)
 
-top-global-route: $(TOP_BUILD)/5_1_global_route.odb
+top-global-route: $(TOP_BUILD)/5_1_route_hold.odb
 top-route: $(TOP_BUILD)/5_2_detail_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
