@@ -14,8 +14,14 @@ set block [ord::get_db_block]
 # gated registers that launch the macro inputs, so those inputs hold
 # without delay cells. Hanging each macro on a register leaf instead cost
 # 200 ps of hold at the macro pins (run cts-1).
+# Sink clusters are bounded to 16 sinks and 30 um. Without a bound the
+# builder drove lane 3's write-queue clock gates over long leaf nets (241 ps
+# of slew at SS on placement estimates, 0.344 ns at sign-off, run
+# signoff-1); with it the worst clock pin read 105 ps there (experiment
+# cts-3).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
-  -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -balance_levels -repair_clock_nets
 
 # timing with the built tree
 # The port budgets follow the tree's mean arrival, so the constraints are
