@@ -265,3 +265,58 @@ of the sign-off runs, written by ``signoff run --record``.
      - drc and routing pass
      - 56.4% routed
      - `signoff-1 <signoff-1.rst>`__
+   * - route-6
+     - 73ae974
+     - top
+     - detailed route, stopped after pass __N__
+     - -11.3 (global route; scan port nets)
+     - -18.4
+     - +11.4 (7,225 + 2,168 hold buffers, 5,776 long-wire buffers)
+     - none reported
+     - __M__ (Rect Only on M5, clock trunk)
+     - die 800 x 426 um
+     - `route-6 <route-6.rst>`__
+   * - grid-1
+     - 73ae974
+     - slice
+     - grid experiment on the routed slice: static drop for seven strap pitches
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.48%/1.21% as built; 0.48%/0.51% with M5 at 1.8 um, M6 at 2.7 um
+     - `grid-1 <grid-1.rst>`__
+   * - cts-3
+     - bcf8064 (tree stage varied)
+     - slice
+     - tree stage twice on route-4's placement, sink clusters bounded or not
+     - +9.1 / +10.1 (placement estimate)
+     - n/a
+     - -0.7 / -5.4
+     - n/a
+     - n/a
+     - worst clock pin 241 / 105 ps at SS
+     - `cts-3 <cts-3.rst>`__
+   * - route-7
+     - 328eb2e
+     - slice
+     - detailed route, stopped in its second pass
+     - +10.0 (global route)
+     - 0
+     - +11.4 (10,476 + 1,468 hold buffers)
+     - none reported
+     - 21,392 after pass 0
+     - n/a
+     - `route-7 <route-7.rst>`__
+   * - sram-1
+     - bcf8064
+     - slice
+     - reading of signoff-1's SRAM power and virus activity
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.853 mW clock, 0.129 mW leakage per SRAM
+     - `sram-1 <sram-1.rst>`__

@@ -87,3 +87,10 @@ to about 22%, and of M6 from about 13% to about 16% with the narrower
 strap), and the drop of a slice placed and routed again with
 them, whose hold buffers and delay buffers land elsewhere. The figures are
 on the routed slice's placement only.
+
+Maps of the slice's own drop at virus power, drawn by ``runs/grid-1/maps.py``
+(the IR-sum script's map drawing, 1 um pixels, magenta over the slice's
+0.6% share, macros outlined), as built from run signoff-1's voltage files
+and with M5 at 1.8 um, M6 at 2.7 um and 0.16 um from this experiment:
+``runs/pictures/slice_ir_VDD_signoff-1.png``, ``slice_ir_VSS_signoff-1.png``,
+``slice_ir_VDD_grid-1.png`` and ``slice_ir_VSS_grid-1.png``.

@@ -16,6 +16,17 @@ lane columns at the north edge, the logic below them, and the pins on the
 south (spine) edge. The placed slice is in
 [runs/pictures/slice_place.png](runs/pictures/slice_place.png).
 
+![slice VDD drop](runs/pictures/slice_ir_VDD_signoff-1.png)
+
+The routed slice's own static drop on VDD at virus power (run `signoff-1`,
+magenta over the slice's 0.6% share): the hot spots are the channels
+between the macro columns. With the core straps of the current flow on
+the same placement and power (experiment `grid-1`):
+[VDD](runs/pictures/slice_ir_VDD_grid-1.png),
+[VSS](runs/pictures/slice_ir_VSS_grid-1.png); as built:
+[VSS](runs/pictures/slice_ir_VSS_signoff-1.png). No map of the top or of
+the drop summed over the levels exists yet.
+
 ## Targets and results
 
 Figures come from the run named in each row; the runs are described in
@@ -40,9 +51,9 @@ placement or global-route parasitics, not on an extracted layout.
 | slice setup and hold, routed and extracted, flow's view | closed | +1.8 ps at SS after 5 threshold swaps, -5.0 ps at FF | `route-4` | bcf8064 |
 | slice insertion delay (estimate) | 350 ps | 251 to 388 ps at SS | `cts-1` | 7d792b9 |
 | slice skew (estimate) | 80 ps | 137 ps at SS | `cts-1` | 7d792b9 |
-| top tree to the slice pins (estimate) | 245 ps share, 595 ps from the port | 326 ps, 707 ps with the slice's 381 ps (early view) | `route-5` | 30ab411 |
+| top tree to the slice pins (estimate) | 245 ps share, 595 ps from the port | 321 to 325 ps, about 661 ps with the routed slice's mean clock-tree path of 338 ps | `route-6` | 73ae974 |
 | slice detailed route | no violation | 0 after 8 passes, 0 antenna violations | `route-4` | 18f5928 |
-| top global route, setup at SS | closed | -68.0 ps (scan port nets to the slices), hold +10.1 ps | `route-5` | 30ab411 |
+| top global route, setup at SS | closed | -11.3 ps (scan port nets to the slices), hold +11.4 ps after 7,225 + 2,168 hold buffers | `route-6` | 73ae974 |
 | top detailed route | no violation | not run on the current top (stopped in its first pass in `route-2`) | `route-2` | c99d955 |
 | scan shift through the routed slice's chains | all shift | 4 chains, 0 mismatches | `route-4` | bcf8064 |
 | control outputs after reset, routed slice netlist | none unknown | none unknown | `route-4` | bcf8064 |
@@ -51,12 +62,13 @@ placement or global-route parasitics, not on an extracted layout.
 | slice cells | planned 26,000 | 44,667 synthesized, 60,886 routed (13,808 of them hold buffers) | `route-4` | bcf8064 |
 | top cells of its own | planned 12,000 | 27,985 synthesized, 31,125 placed | `place-2` | adabc65 |
 | static IR drop, virus power x 1.25 | 3% per rail (2.4% at 1x; slice 0.6%, top 1.8%) | slice alone at virus power: VDD 1.48%, VSS 1.21% (sign-off's ir); summed over the levels: not run | `signoff-1` | bcf8064 |
+| slice drop with denser straps, same placement and power (experiment) | slice 0.6% | 0.48% VDD, 0.51% VSS with core M5 at 1.8 um and M6 at 2.7 um | `grid-1` | 73ae974 |
 | clock buffers and inverters in that run | 2.5% (2.0% at 1x) | not run | | |
 | slice setup and hold in both modes, sign-off's extraction | not negative | pass, 36 of 36 items | `signoff-1` | bcf8064 |
 | top setup and hold after the grid, extracted | closed | not run | | |
 | full `signoff run`, slice | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; ir, clocks and electrical fail | `signoff-1` | bcf8064 |
 | full `signoff run`, top | SIGNOFF PASS | not run | | |
-| SRAM power in the virus run | at least 3.0 mW each | 2.992 to 2.994 mW (sign-off's power table) | `signoff-1` | bcf8064 |
+| SRAM power in the virus run | at least 3.0 mW each | 2.992 to 2.994 mW (sign-off's power table): 2.853 mW clock pin, 0.129 mW leakage, 0.009 mW other pins | `signoff-1`, `sram-1` | bcf8064 |
 
 ## What is closed and what is open
 
@@ -66,9 +78,9 @@ benches passing on the RTL through `signoff`, with coverage above 99% of lines
 and branches and the mutants of both levels inside the bars; scan with four
 slice chains and nine top chains, and the scan shift and four-state reset
 simulations that check them; the stage scripts of both levels from synthesis
-to GDS, with an ECO stage and the hand-off views (the top's floorplan,
-placement, tree and routing read early views of the slice at global route,
-and its ECO and later stages the routed slice's); the project's sign-off
+to GDS, with an ECO stage and the hand-off views (the top is placed and
+routed on the routed slice's views, or on early ones with `TOP_EARLY=1`);
+the project's sign-off
 scripts (flat timing, IR sum with maps, SRAM power, SLVT share, utilization)
 and `make signoff`. The scan shift, reset, flat timing, SLVT, utilization and
 SRAM power checks were each seen failing on a bad input; the IR sum was seen
@@ -89,13 +101,34 @@ against the 3.0 mW that the virus run must reach (the project's SRAM power
 script fails). Utilization of the routed slice is 56.4% against 54% within
 2 points.
 
-The top is not routed: it was placed and routed globally on early views of
-the slice (run route-5), and misses setup by 68 ps on the nets from the
-north scan ports down to the slices' scan pins; its detailed route, ECO,
-GDS and sign-off run have not run. So the flat timing and IR-sum scripts
-have run only on stand-in data, and `make signoff` has not run end to end.
+The top is not routed to GDS. It was placed again on the routed slice's
+views and routed globally (run route-6): its tree balances its registers
+to the slice's 338 ps, long nets carry repeaters every 60 um, and hold on
+the global route is repaired in a session of its own; setup misses by
+11.3 ps at SS on three scan-port nets, hold passes at +11.4 ps. Its
+detailed route fell from 32,263 violations to __M__ in __N__ passes and was
+stopped: what is left is `Rect Only` on M5 along the double-width clock
+trunk. So the top has no ECO, GDS or sign-off run, the flat timing and
+IR-sum scripts have run only on stand-in data, and `make signoff` has not
+run end to end.
+
+The slice's flow changed after run signoff-1, from the figures of runs
+grid-1 and cts-3: core M5 straps at 1.8 um and M6 straps at 2.7 um (the
+same placement and power then read 0.48% and 0.51% of drop against 1.48%
+and 1.21%), and the tree builder's sink clusters bounded to 16 sinks and
+30 um (worst clock pin on placement estimates 105 ps against 241 ps at
+SS). A slice built so (run route-7) closed global route at +10.0 ps of
+setup and +11.4 ps of hold with 11,944 hold buffers (13,808 before), and
+its detailed route was stopped in its second pass (21,392 violations
+after the first, against 18,609); so the routed slice in the build
+folder, its views and its sign-off figures are those of commit bcf8064's
+flow, and `make` rebuilds the slice with the new flow. Each SRAM's power
+in the virus run stays under 3.0 mW whatever its pins do unless the read
+data and address change every cycle (run sram-1).
+
 The clock trees miss their targets: the slice's insertion delay and skew
-(estimates of run cts-1) and the top's share (326 ps against 245). Hold
+(estimates of run cts-1) and the top's share (321 to 325 ps against 245,
+run route-6). Hold
 repair on the routed database is not done, since a reroute of the touched
 nets among the old wires did not converge (run route-4); the flow's own
 view reads -5.0 ps at FF there, at SRAM data inputs, where sign-off's modes
@@ -127,9 +160,9 @@ when the content of its inputs changes):
 | `make slice-check` | the floorplan and scan targets held on the placed slice |
 | `make slice-final` | the slice's clock tree, global and detailed route, ECO, fill and GDS |
 | `make top-views` | the slice's LEF and Liberty, one corner per session, from the routed slice |
-| `make top-early-views` | the same from the slice at global route, for the top's placement and routing |
+| `make top-early-views TOP_EARLY=1` | the same from the slice at global route, for placing and routing the top before the slice is routed |
 | `make top-timing` | the top placed on the slice's views, with its timing report |
-| `make top-final` | the top's clock tree, routing, ECO, fill and GDS with the slice merged |
+| `make top-final` | the top's clock tree, global route, hold repair on the route, detailed route, ECO, fill and GDS with the slice merged |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
 | `make signoff` | both levels built, `signoff run` at each, and every project script |
 | `make signoff-faults scan-shift-fault reset-x-fault ir-sum-fault` | each project script seen failing on a bad input |
