@@ -268,12 +268,12 @@ of the sign-off runs, written by ``signoff run --record``.
    * - route-6
      - 73ae974
      - top
-     - detailed route, stopped after pass __N__
+     - detailed route, stopped after its 11th pass
      - -11.3 (global route; scan port nets)
      - -18.4
      - +11.4 (7,225 + 2,168 hold buffers, 5,776 long-wire buffers)
      - none reported
-     - __M__ (Rect Only on M5, clock trunk)
+     - 67 (Rect Only on M5, clock trunk)
      - die 800 x 426 um
      - `route-6 <route-6.rst>`__
    * - grid-1

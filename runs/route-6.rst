@@ -55,9 +55,9 @@ violations after each pass and the pass's time:
 
 .. code-block:: text
 
-   pass   0      1      2      3     4     5     6     7     8     9
-   viol   32263  4023   3095   627   313   220   145   126   102   73
-   min    41.2   60.1   34.8   27.1  9.8   7.2   6.1   4.3   4.5   3.7
+   pass   0      1      2      3     4     5     6     7     8     9     10
+   viol   32263  4023   3095   627   313   220   145   126   102   73    67
+   min    41.2   60.1   34.8   27.1  9.8   7.2   6.1   4.3   4.5   3.7   11.8
 
 From pass 4 on, nearly all that is left is ``Rect Only`` on M5 (96 of
 102 after pass 8, ``route_drc.rpt-8.rpt``), and every one of those lies
@@ -70,6 +70,8 @@ M5 pieces meet vias in shapes that are not rectangles. The fix the
 figures point to is a trunk rule on M6 and M7 only, where the plan puts
 the trunk, not tried.
 
-The run was stopped after pass 9 (73 violations, falling by about a
-quarter a pass) to land the session's work: no routed top database, ECO,
-GDS or sign-off run comes from it.
+After pass 10 the 67 left were Rect Only (M5 48, M4 9, M2 and M3 3
+each), two M3 shorts and two spacing faults. The run was stopped there,
+about 3 h 40 min in, to land the session's work; the router writes its
+database only at the end, so no routed top database, ECO, GDS or sign-off
+run comes from it.

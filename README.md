@@ -54,7 +54,7 @@ placement or global-route parasitics, not on an extracted layout.
 | top tree to the slice pins (estimate) | 245 ps share, 595 ps from the port | 321 to 325 ps, about 661 ps with the routed slice's mean clock-tree path of 338 ps | `route-6` | 73ae974 |
 | slice detailed route | no violation | 0 after 8 passes, 0 antenna violations | `route-4` | 18f5928 |
 | top global route, setup at SS | closed | -11.3 ps (scan port nets to the slices), hold +11.4 ps after 7,225 + 2,168 hold buffers | `route-6` | 73ae974 |
-| top detailed route | no violation | not run on the current top (stopped in its first pass in `route-2`) | `route-2` | c99d955 |
+| top detailed route | no violation | 67 after 11 passes (from 32,263), Rect Only on M5 along the clock trunk; stopped | `route-6` | 73ae974 |
 | scan shift through the routed slice's chains | all shift | 4 chains, 0 mismatches | `route-4` | bcf8064 |
 | control outputs after reset, routed slice netlist | none unknown | none unknown | `route-4` | bcf8064 |
 | slice utilization (cells, taps, macros over core) | 54% (within 2 points) | 56.4% routed, 52.1% placed | `route-4` | bcf8064 |
@@ -106,7 +106,7 @@ views and routed globally (run route-6): its tree balances its registers
 to the slice's 338 ps, long nets carry repeaters every 60 um, and hold on
 the global route is repaired in a session of its own; setup misses by
 11.3 ps at SS on three scan-port nets, hold passes at +11.4 ps. Its
-detailed route fell from 32,263 violations to __M__ in __N__ passes and was
+detailed route fell from 32,263 violations to 67 in 11 passes and was
 stopped: what is left is `Rect Only` on M5 along the double-width clock
 trunk. So the top has no ECO, GDS or sign-off run, the flat timing and
 IR-sum scripts have run only on stand-in data, and `make signoff` has not
