@@ -18,7 +18,7 @@ if {![grt::have_routes]} {
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -213,8 +213,12 @@ $(TOP_BUILD)/5_1_route_hold.odb: $(TOP_STAMPS)/route_hold | $(TOP_BUILD)/5_1_glo
 	@$(call openroad_stage,flow/top/route_hold.tcl,$(TOP_BUILD)/5_1_global_route.odb,$@,$(TOP_LOGS)/5_1_route_hold.log)
 	@grep -E '^(worst slack|tns)' $(TOP_LOGS)/5_1_route_hold.log
 
+# Detailed route runs at a pinned thread count, since its result depends on
+# it; at the top it runs alone.
+TOP_ROUTE_THREADS := 14
+$(TOP_BUILD)/5_2_detail_route.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_STAMPS)/detail_route: $(TOP_STAMPS)/route_hold FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/detail_route.tcl)
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/detail_route.tcl,$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route | $(TOP_BUILD)/5_1_route_hold.odb
 	@$(call openroad_stage,flow/common/detail_route.tcl,$(TOP_BUILD)/5_1_route_hold.odb,$@,$(TOP_LOGS)/5_2_detail_route.log)
