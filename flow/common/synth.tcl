@@ -25,7 +25,13 @@ read_slang -D SYNTHESIS --top $level --ignore-assertions {*}$box_args {*}$::env(
 setattr -unset init
 hierarchy -check -top $level
 
-synth -top $level -flatten -noabc -run :check
+# No state machine is recoded (-nofsm): its registers then keep the RTL's
+# names and encoding, which the sign-off rtl check matches by name. With the
+# slice's fragment_mode recoded to one-hot, two of whose registers lost
+# their names, that check found no partner for them and failed whenever
+# the scan chain ran through them in certain orders (run route-15), while
+# the equiv check proved the netlist equal to the synthesized one.
+synth -top $level -flatten -noabc -nofsm -run :check
 opt_clean -purge
 
 # keep the register names of the rtl on the flops

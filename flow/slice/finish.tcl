@@ -36,9 +36,12 @@ set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set scan_enable_slew 120
 
 # routing
-# Slew margin of the repair on global-route parasitics, in percent: the
-# worst extracted slew of run signoff-2 was 25% over the estimate's.
-set repair_slew_margin 25
+# Slew margin of the repair on global-route parasitics, in percent. The
+# worst extracted slew of run signoff-2 was 25% over the estimate's; in run
+# signoff-6 a net of 48 loads in a 47 um column, driven from its far end,
+# read 0.252 ns at SS on the estimate and 0.298 ns at SS and 0.323 ns at FF
+# once extracted (limit 0.32 ns), so the margin leaves room for 40%.
+set repair_slew_margin 40
 set layer_adjustment 0.25
 set route_iterations 64
 
