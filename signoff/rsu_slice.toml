@@ -31,7 +31,7 @@ model = ["model/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan and are stitched by placement"
+reason = "scan flops replace the plain flops after the floorplan; the chains are stitched by placement and again by clock root and leaf after the tree"
 
 [power]
 workload = "test=virus"
