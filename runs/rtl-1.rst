@@ -51,8 +51,9 @@ Synthesis found one state machine in the slice,
 one-hot in four states (route-12's synthesis log: "mapping auto encoding to
 one-hot"). The netlist holds ``fragment_mode[1]`` to ``[3]`` and two
 registers without a name from the RTL, ``_77228_`` and ``_77229_``, on the
-same leaf; that one of them is the fourth state bit is inferred from the
-names and was not traced. The check has to match such registers by
+same leaf. All five belong to the machine: synthesized without recoding
+(route-15), the slice holds 9,479 flip-flops against 9,482, with the two
+``fragment_mode`` registers of the RTL in place of the five. The check has to match such registers by
 function, and whether it finds them here depends on which registers'
 outputs reach their scan inputs, although ``scan_en`` is held at 0 and the
 scan inputs are then not read. No rule of the order was found that
