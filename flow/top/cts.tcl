@@ -16,7 +16,15 @@ set core_box [$block getCoreArea]
 
 # slice insertion delay
 # A view written from the routed slice gives the slice's shortest and
-# longest clock-tree paths; their mean stands for the mean register arrival.
+# longest clock-tree paths, timed without the port's driving cell. The
+# shortest is a macro's, since the macros lead their registers by two
+# stages by design, so the mean of the two no longer stands for the
+# registers (route-13's view: 182.4 to 290.1 ps, mean 236.2 ps). The
+# longest is the latest register without the driver's slew, and it stands
+# for the mean register arrival behind a driver: route-13's registers read
+# 258.7 to 314.0 ps at SS in its ECO stage's extraction, mean 286.4 ps,
+# with the SDC's driving cell. The top's registers are balanced to it, and
+# so stay no later than the slices' latest register.
 if {$slice_insertion eq "view"} {
   set file [open $::env(SLICE_VIEWS)/${slice_master}_slow.lib r]
   set text [read $file]
@@ -29,7 +37,7 @@ if {$slice_insertion eq "view"} {
     }
     lappend paths $value
   }
-  set slice_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  set slice_insertion [lindex $paths 1]
   puts [format "slice clock-tree paths at SS %.1f to %.1f ps" {*}$paths]
 }
 puts [format "slice insertion delay at SS %.1f ps" $slice_insertion]
