@@ -34,10 +34,22 @@ export SLICE_VIEWS
 # against 337.9 ps from the routed slice's views (mean of the shortest and
 # longest clock-tree path), so a top balanced on them is 43 ps off. The
 # top's ECO and later stages always read the routed slice's views.
+#
+# With TOP_PLACE_SLICE_ODB set to the final database of an earlier routed
+# slice with the same outline and pins, the top is placed, given its tree
+# and routed on that slice's views, written as from a routed slice, and the
+# ECO and later stages read the views of the slice that TOP_SLICE_ODB names.
+# The ECO stops unless the two abstracts are the same file. Its use: a
+# change inside the slice that leaves its boundary alone does not have to
+# wait for the slice's route before the top's, and the top's repairs see a
+# routed slice's clock latencies, which early views do not give.
 TOP_EARLY ?= 0
 TOP_EARLY_SLICE_ODB ?= $(SLICE_BUILD)/5_1_global_route.odb
+TOP_PLACE_SLICE_ODB ?=
 ifeq ($(TOP_EARLY),1)
 PLACE_VIEWS := $(TOP_BUILD)/slice_early
+else ifneq ($(TOP_PLACE_SLICE_ODB),)
+PLACE_VIEWS := $(TOP_BUILD)/slice_place
 else
 PLACE_VIEWS := $(TOP_SLICE_VIEWS)
 endif
@@ -94,6 +106,26 @@ $(PLACE_VIEWS)/rsu_slice.lef $(PLACE_VIEWS)/rsu_slice_slow.lib &: $(TOP_STAMPS)/
 $(PLACE_VIEWS)/rsu_slice_typical.lib $(PLACE_VIEWS)/rsu_slice_fast.lib: $(PLACE_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/early_views
 	@mkdir -p $(PLACE_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) CLOCK_TREE_BUILT=1; \
 	  $(call openroad_stage,flow/common/views.tcl,$(TOP_EARLY_SLICE_ODB),$@,$(TOP_LOGS)/early_views_$*.log)
+endif
+
+# views of an earlier routed slice, one corner a session (TOP_PLACE_SLICE_ODB only)
+ifneq ($(TOP_PLACE_SLICE_ODB),)
+ifneq ($(TOP_EARLY),1)
+TOP_PLACE_LEF_CHECK = cmp -s $(PLACE_VIEWS)/rsu_slice.lef $(TOP_SLICE_VIEWS)/rsu_slice.lef || \
+  { echo "the slice's abstract differs from the one the top was placed on"; exit 1; }
+TOP_PLACE_VIEW_ENV := VIEW_SPEF=$(abspath $(basename $(TOP_PLACE_SLICE_ODB)).spef) CLOCK_TREE_BUILT=1
+
+$(TOP_STAMPS)/place_views: FORCE | $(TOP_PLACE_SLICE_ODB)
+	@$(call content_stamp,$@,$(TOP_PLACE_SLICE_ODB) $(basename $(TOP_PLACE_SLICE_ODB)).spef $(TOP_SLICE_SDC) $(COMMON_TCL) flow/slice/settings.tcl flow/common/views.tcl)
+
+$(PLACE_VIEWS)/rsu_slice.lef $(PLACE_VIEWS)/rsu_slice_slow.lib &: $(TOP_STAMPS)/place_views
+	@mkdir -p $(PLACE_VIEWS); export CORNER=slow SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) $(TOP_PLACE_VIEW_ENV); \
+	  $(call openroad_stage,flow/common/views.tcl,$(TOP_PLACE_SLICE_ODB),$(PLACE_VIEWS)/rsu_slice_slow.lib,$(TOP_LOGS)/place_views_slow.log)
+
+$(PLACE_VIEWS)/rsu_slice_typical.lib $(PLACE_VIEWS)/rsu_slice_fast.lib: $(PLACE_VIEWS)/rsu_slice_%.lib: $(TOP_STAMPS)/place_views
+	@mkdir -p $(PLACE_VIEWS); export CORNER=$* SETTINGS=$(FLOW_DIR)/slice/settings.tcl VIEW_SDC=$(abspath $(TOP_SLICE_SDC)) $(TOP_PLACE_VIEW_ENV); \
+	  $(call openroad_stage,flow/common/views.tcl,$(TOP_PLACE_SLICE_ODB),$@,$(TOP_LOGS)/place_views_$*.log)
+endif
 endif
 
 # synthesis
@@ -229,6 +261,7 @@ $(TOP_STAMPS)/eco: $(TOP_STAMPS)/detail_route FORCE | $(TOP_SLICE_VIEWS)/rsu_sli
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/eco.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco | $(TOP_BUILD)/5_2_detail_route.odb
+	@$(TOP_PLACE_LEF_CHECK)
 	@$(call openroad_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$@,$(TOP_LOGS)/5_3_eco.log)
 	@grep -E 'worst slack|rerouted|unchanged' $(TOP_LOGS)/5_3_eco.log
 
