@@ -27,12 +27,15 @@ set clock_trunk_spacing {M6:M7 *2}
 # buffers at 12,929 endpoints and stopped at the buffer bound (RSZ-0060).
 set hold_margin 12
 set hold_buffer_percent 40
-# The hold repair on the saved global route keeps a wider margin: on the
-# extracted top the misses read 12 to 33 ps worse than on that estimate
-# (experiment hold-1), and the routed top of route-9 missed by 30.3 ps on
-# scan-in pins after a repair at 12 ps. The top's ECO swaps threshold
-# flavours only and cannot add a hold cell.
-set route_hold_margin 25
+# The hold repair on the saved global route. On the extracted top the
+# misses read 12 to 33 ps worse than on that estimate (experiment hold-1),
+# and the routed top of route-9 missed by 30.3 ps on scan-in pins after a
+# repair at 12 ps; the top's ECO swaps threshold flavours only. A margin of
+# 25 ps (run route-16) found 8,814 endpoints under it, against a worst
+# slack of -12.1 ps and -103 ps in all, and had added about 6,500 cells in
+# 47 minutes when it was stopped. The margin stays at 12 ps, and the gap
+# is to be closed at its cause and by an ECO that can add cells.
+set route_hold_margin 12
 set setup_margin 10
 
 # slice insertion delay
