@@ -166,32 +166,61 @@ proc vt_swap {inst direction} {
 set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   # Each path is read in full before any slack query or swap, since both
-  # free the paths that find_timing_paths returned.
+  # free the paths that find_timing_paths returned. A path is walked back
+  # from its endpoint: the outputs of its data cells, nearest the endpoint
+  # first, then the launching register's output.
   set paths {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max $eco_hold_margin] {
     set outputs {}
-    foreach pin [[$path_end path] pins] {
+    set launch {}
+    foreach pin [lreverse [[$path_end path] pins]] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
         continue
       }
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] || [$master isBlock]} {
+        if {[$master isSequential]} {
+          set launch [get_full_name $pin]
+        }
         break
       }
       lappend outputs [get_full_name $pin]
     }
-    lappend paths $outputs
+    lappend paths [list $outputs $launch]
   }
+  # A data cell is swapped if its output keeps the setup guard. Where none
+  # can be, as on a shift hop from one register's output straight to the
+  # next one's scan input, the launching register is swapped, if its output
+  # and its data input both keep the guard.
   set candidates {}
-  foreach outputs $paths {
+  foreach entry $paths {
+    lassign $entry outputs launch
+    set found 0
     foreach name $outputs {
       set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
       if {![$inst isDoNotTouch] && [regexp {_(SL|L)$} [[$inst getMaster] getName]]
           && [get_property [get_pins $name] slack_max] >= $eco_setup_guard} {
         dict set candidates [$inst getName] 1
+        set found 1
         break
+      }
+    }
+    if {!$found && $launch ne ""} {
+      set inst [[sta::sta_to_db_pin [get_pins $launch]] getInst]
+      set guarded 1
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        if {[get_property $pin slack_max] < $eco_setup_guard} {
+          set guarded 0
+        }
+      }
+      set data [get_pins -quiet [$inst getName]/D]
+      if {[llength $data] == 1 && [get_property $data slack_max] < $eco_setup_guard} {
+        set guarded 0
+      }
+      if {$guarded && ![$inst isDoNotTouch] && [regexp {_(SL|L)$} [[$inst getMaster] getName]]} {
+        dict set candidates [$inst getName] 1
       }
     }
   }
