@@ -166,15 +166,16 @@ proc vt_swap {inst direction} {
 set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   # Each path is read in full before any slack query or swap, since both
-  # free the paths that find_timing_paths returned. A path is walked back
-  # from its endpoint: the outputs of its data cells, nearest the endpoint
-  # first, then the launching register's output.
+  # free the paths that find_timing_paths returned. A path's pins come
+  # from its endpoint back: the outputs of its data cells, nearest the
+  # endpoint first, then the launching register's output, where the walk
+  # stops before the clock tree.
   set paths {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max $eco_hold_margin] {
     set outputs {}
     set launch {}
-    foreach pin [lreverse [[$path_end path] pins]] {
+    foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
         continue
