@@ -595,3 +595,25 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - 952 s, 9 of 9 steps pass
      - `ci-2 <ci-2.rst>`__
+   * - rtl-1
+     - 9be7369
+     - slice
+     - ``--only rtl`` on variants of route-13's final database with chains stitched in other orders
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the verdict turns on the chain order through the recoded ``fragment_mode``'s five registers
+     - `rtl-1 <rtl-1.rst>`__
+   * - route-15
+     - 5534f78
+     - slice
+     - GDS, synthesized without state machine recoding, slew margin 40% at global route, ECO hold swaps on launching registers
+     - +10.7 (ECO)
+     - 0
+     - +2.0 (ECO)
+     - 0
+     - 0 after 49 passes, 4,597 s at 14 threads
+     - 1,595 hold cells; ``--only rtl`` passes on its tree stage
+     - `route-15 <route-15.rst>`__
