@@ -617,3 +617,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0 after 49 passes, 4,597 s at 14 threads
      - 1,595 hold cells; ``--only rtl`` passes on its tree stage
      - `route-15 <route-15.rst>`__
+   * - ci-3
+     - 935b722
+     - both
+     - continuous-integration trial on a clean clone, two cores beside the top's route and the slice's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,378 s, 9 of 9 steps pass
+     - `ci-3 <ci-3.rst>`__
