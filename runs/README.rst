@@ -628,3 +628,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - 3,378 s, 9 of 9 steps pass
      - `ci-3 <ci-3.rst>`__
+   * - signoff-7
+     - ea18b08
+     - slice
+     - full sign-off run on route-15: SIGNOFF PASS, 28 checks pass
+     - +10.7
+     - 0
+     - +0.17
+     - n/a
+     - drc passes
+     - drop 0.361% and 0.370%; 70.66 mW; rtl fully proved
+     - `signoff-7 <signoff-7.rst>`__
