@@ -47,3 +47,32 @@ hold-1), found 8,814 endpoints under the margin (worst -12.1 ps, -103 ps in
 all) and had added about 6,500 cells in 47 minutes when it was stopped. The
 margin is back at 12 ps; what the extraction adds is to be seen in the
 routed top's own timing.
+
+Detailed route, at the 12 pinned threads, beside the slice's route,
+ECO and sign-off runs and a continuous-integration trial:
+
+.. code-block:: text
+
+   pass 0   28,016 violations after 78 minutes (cpu 5 h 00 min)
+            M6: metal spacing 3,680, short 853, Rect Only 83
+            M2: eolKeepOut 3,981, Recheck 2,990, short 2,015
+   pass 1   12,467 at 60% of the pass after 58 minutes, stopped
+
+It was stopped there, for two reasons found while it ran:
+
+- The abstract of route-15's slice is not the one the top was placed on.
+  Its pins are the same, but its obstructions reach 192.911 um where
+  route-13's reach 192.419 um on every routing layer, so the ECO's check
+  would stop, and rightly: a top wire in that strip would lie over the new
+  slice's wiring.
+- Route-15's view reads its longest clock-tree path at 316.5 ps at SS,
+  against 290.1 ps in route-13's view (shortest 181.6 and 182.4 ps), so
+  the top balanced on route-13's views is 26 ps early against the slices'
+  latest register.
+
+The first pass took 78 minutes with the cores used at about a third
+(5 h of processor time at 12 threads). Metal spacing on M6, where the
+trunk runs three times the minimum width at double spacing, is again the
+largest class (route-14: 3,958).
+
+The top is built again on route-15's own views in run route-17.
