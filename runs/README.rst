@@ -639,3 +639,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - drc passes
      - drop 0.361% and 0.370%; 70.66 mW; rtl fully proved
      - `signoff-7 <signoff-7.rst>`__
+   * - route-16
+     - 6a7acaf
+     - top
+     - the top from synthesis on route-13's routed views, stopped in detailed route
+     - +11.0 (route_hold)
+     - 0
+     - +11.4 (913 hold buffers at route_hold)
+     - n/a
+     - 28,016 after the first pass, stopped in the second
+     - trunk 308 to 313 ps, registers 571 to 616 ps at SS (estimate)
+     - `route-16 <route-16.rst>`__
