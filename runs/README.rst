@@ -650,3 +650,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 28,016 after the first pass, stopped in the second
      - trunk 308 to 313 ps, registers 571 to 616 ps at SS (estimate)
      - `route-16 <route-16.rst>`__
+   * - route-17
+     - 49c26ac
+     - top
+     - the top from synthesis on route-15's routed views (the signed-off slice), to global route
+     - +8.1 (route_hold)
+     - 0
+     - +11.4 (731 hold buffers at route_hold)
+     - n/a
+     - not routed
+     - trunk 309 to 313 ps, registers 546 to 601 ps at SS (estimate)
+     - `route-17 <route-17.rst>`__
