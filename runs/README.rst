@@ -651,7 +651,7 @@ of the sign-off runs, written by ``signoff run --record``.
      - trunk 308 to 313 ps, registers 571 to 616 ps at SS (estimate)
      - `route-16 <route-16.rst>`__
    * - route-17
-     - 49c26ac
+     - 5ca7978
      - top
      - the top from synthesis on route-15's routed views (the signed-off slice), to global route
      - +8.1 (route_hold)

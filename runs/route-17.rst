@@ -1,7 +1,7 @@
 route-17: the top on the signed-off slice's views, to global route
 ==================================================================
 
-The top was built from synthesis (commit 49c26ac's flow) on the views of
+The top was built from synthesis (commit 5ca7978's flow) on the views of
 route-15's routed slice, the slice of signoff-7:
 
 .. code-block:: text
