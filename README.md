@@ -39,7 +39,7 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | slice utilization | 54% | 55.72% | `route-11` | 105059d |
 | SLVT share | at most 32% | slice 5.6%, top 4.0% | `scripts-1` | b2e6b32 |
 | full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff-7` | ea18b08 |
-| top trunk to the slice pins, at SS (estimate) | 330 ps | 308 to 313 ps | `route-16` | 6a7acaf |
+| top trunk to the slice pins, at SS (estimate) | 330 ps | 309 to 313 ps | `route-17` | 5ca7978 |
 | top setup and hold, extracted, sign-off | not negative | setup +9.8 ps; hold -26.9 ps at FF at 427 endpoints (top on route-4's slice) | `signoff-4` | a9316df |
 | full `signoff run`, top | SIGNOFF PASS | SIGNOFF OPEN: 24 pass; slack, clocks, ir, levels and drc open | `signoff-4` | a9316df |
 | top static drop, each slice as one current | 1.8% per rail | 2.42% and 2.05% (M8 and M9 every 8 um); 1.54% and 1.68% on the same layout at 6 um (experiment `grid-2`) | `signoff-4` | a9316df |
@@ -60,8 +60,9 @@ cleared electrical, and with ECO hold swaps on launching registers.
 still route-9 and signoff-4, on an older slice. Run route-16 built it on
 route-13's routed views, reached global route with setup +11.0 ps and hold
 +11.4 ps, and was stopped in detailed route. Route-15's abstract and clock
-latency differ from route-13's, so the top is being built again on
-route-15's own views (run route-17). The flat timing and clock scripts and
+latency differ from route-13's, so the top was built again on route-15's
+own views (run route-17, commit 5ca7978): global route with setup +8.1 ps
+and hold +11.4 ps after 731 hold buffers, not yet routed in detail. The flat timing and clock scripts and
 the summed IR check have run only on mixed layouts, and `make signoff`
 has not run end to end in one invocation. Every miss stands in
 [signoff/pending](signoff/pending) with its figure and run.
