@@ -214,13 +214,14 @@ top-clean:
 # for views of a slice without one.
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 SLICE_TREE_BUILT ?= 1
-# The top's registers are balanced to the slice pin arrival plus the slice's
-# mean register clock arrival at SS. The slice's view gives only its shortest
-# and longest clock-tree paths: for route-15 the longest is 316.5 ps, while
-# sign-off's clock_latency figure, the mean over its registers, is 268.2 ps
-# (run signoff-7). The figure of the signed-off slice stands here, in ps; set
-# SLICE_INSERTION=view to balance to the view's longest path instead. A slice
-# rebuilt with another tree needs its own figure here.
+# The top's registers are balanced to the slice pin arrival plus the mean
+# clock arrival at SS of the slice's port registers, which launch and capture
+# the paths that cross the boundary. The slice's view gives only its
+# shortest and longest clock-tree paths: for route-15 the longest is
+# 316.5 ps, while sign-off reads the latest port register at 299.6 ps and
+# their mean at 268.2 ps (run signoff-7). The figure of the signed-off slice stands
+# here, in ps; SLICE_INSERTION=view balances to the view's longest path
+# instead. A slice rebuilt with another tree needs its own figure here.
 SLICE_INSERTION ?= 268
 $(TOP_BUILD)/%: export FINISH_SETTINGS = $(FLOW_DIR)/top/finish.tcl
 $(TOP_BUILD)/%: export SLICE_TREE_BUILT := $(SLICE_TREE_BUILT)
