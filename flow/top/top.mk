@@ -215,11 +215,10 @@ top-clean:
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 SLICE_TREE_BUILT ?= 1
 # The top's registers are balanced to the slice pin arrival plus the mean
-# clock arrival at SS of the slice's port registers, which launch and capture
-# the paths that cross the boundary. The slice's view gives only its
-# shortest and longest clock-tree paths: for route-15 the longest is
-# 316.5 ps, while sign-off reads the latest port register at 299.6 ps and
-# their mean at 268.2 ps (run signoff-7). The figure of the signed-off slice stands
+# clock arrival at SS of the slice's registers. The slice's view gives only
+# its shortest and longest clock-tree paths: for route-15 the longest is
+# 316.5 ps, while sign-off reads its 9,479 registers at 237.7 to 314.5 ps,
+# mean 268.2 ps (run signoff-7). The figure of the signed-off slice stands
 # here, in ps; SLICE_INSERTION=view balances to the view's longest path
 # instead. A slice rebuilt with another tree needs its own figure here.
 SLICE_INSERTION ?= 268
