@@ -6,25 +6,31 @@ which contains eight placed instances of the hardened slice ``rsu_slice``. It
 sits between the receive parser, which drives its west edge, and the decrypt
 engine, which takes its east edge. The ports are listed in the interface
 specification, and the outline and pin edges in the specification, Floorplan
-and clocking. The routed die is 800.2 um by 425.5 um. Signals use layers up
-to M7, and M8 and M9 carry the power grid.
+and clocking. The routed die is 800.2 um by 425.5 um (run route-9), and the
+slice 189.3 um by 194.4 um (run signoff-7). Signals use layers up to M7, and
+M8 and M9 carry the power grid.
 
-Nothing is signed off yet. The slice's last full sign-off run (signoff-5)
-ends SIGNOFF FAIL and the top's (signoff-4) SIGNOFF OPEN, and both levels
-have open rows in ``signoff/pending``. The views below are therefore built
-from the best routed databases, and every figure names the run that made
-it.
+The slice is signed off. Run signoff-7, on the slice of run route-15, ends
+SIGNOFF PASS with 28 checks passed, and the slice has no open row in
+``signoff/pending``. The top is not signed off. Its last full sign-off run
+(signoff-4, on the top of run route-9, which was built on the slice of run
+route-4) ends SIGNOFF OPEN, and the top is being routed on route-15's views
+as run route-18. The slice's views and figures below are therefore those of
+the signed-off slice, the top's are still those of route-9 and the runs on
+it, and every figure names the run that made it.
 
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the files of each level under
-``build/handoff/LEVEL/`` from its final database. The slice's LEF and
-Liberty are the views that the top was built and signed off on, written by
-``make top-views``. Each Liberty corner is written in an OpenROAD session
-of its own, because with several corners loaded the fast view takes the
-slow delays and hides hold misses at the level above.
+``build/handoff/LEVEL/`` from its final database. The slice's files are
+written by ``make slice-handoff`` from the final database of route-15, the
+layout that signoff-7 signed off. Its LEF and Liberty are the views that
+the top is built on, written by ``make top-views`` from the same database.
+Each Liberty corner is written in an OpenROAD session of its own, because
+with several corners loaded the fast view takes the slow delays and hides
+hold misses at the level above.
 
 .. list-table::
    :header-rows: 1
@@ -34,42 +40,46 @@ slow delays and hides hold misses at the level above.
      - contents
      - corner
      - mode
-   * - ``LEVEL.gds``
-     - routed layout, the top's with the slices' layout merged
+   * - ``rsu_slice.gds``
+     - routed layout
      - all
      - all
-   * - ``LEVEL.lef``
+   * - ``rsu_slice.lef``
      - abstract with pins, obstructions over each occupied routing layer
      - all
      - all
-   * - ``LEVEL_slow.lib``
+   * - ``rsu_slice_slow.lib``
      - timing model
      - SS
      - flow view
-   * - ``LEVEL_typical.lib``
+   * - ``rsu_slice_typical.lib``
      - timing model
      - TT
      - flow view
-   * - ``LEVEL_fast.lib``
+   * - ``rsu_slice_fast.lib``
      - timing model
      - FF
      - flow view
-   * - ``LEVEL.v``
+   * - ``rsu_slice.v``
      - final netlist, without supply pins
      - all
      - all
-   * - ``LEVEL.spef``
-     - extracted parasitics of the level's own nets
+   * - ``rsu_slice.spef``
+     - extracted parasitics
      - SS, TT and FF
      - all
-   * - ``LEVEL_func.sdc``
+   * - ``rsu_slice_func.sdc``
      - constraints, ``scan_en`` held at 0
      - SS for ``-max``, FF for ``-min``
      - ``func``
-   * - ``LEVEL_shift.sdc``
-     - constraints, ``scan_en`` held at 1, both clocks at 10 ns
+   * - ``rsu_slice_shift.sdc``
+     - constraints, ``scan_en`` held at 1, ``core_clk`` at 10 ns
      - SS for ``-max``, FF for ``-min``
      - ``shift``
+
+The top's files have the same names with ``rsu_top``, its GDS holds the
+slices' layout merged into its own, and its SPEF holds the top's own nets.
+They were last written in run handoff-1 from the top of route-9.
 
 The kit as installed has one set of extraction rules, so one SPEF serves
 every corner, as it does at sign-off. The timing models are written with
@@ -99,47 +109,71 @@ specification's. The measured figures are at SS unless stated.
      - target
      - measured
      - run
-   * - slice, mean register arrival from the slice's clock pin
-     - 350 ps
-     - 382.7 ps (TT 292.1, FF 241.9)
-     - signoff-5
-   * - slice, latest register from the slice's clock pin (flat)
-     - 350 ps
-     - 440 to 450 ps
-     - signoff-3
+   * - slice, mean register clock arrival from the slice's clock pin
+       (sign-off's ``clock_latency``)
+     - 350 ps (budget 250 ps)
+     - 268.2 ps (TT 213.7, FF 183.2)
+     - signoff-7
+   * - slice, earliest and latest register clock arrival from the slice's
+       clock pin
+     - 350 ps (budget 250 ps)
+     - 237.7 to 314.5 ps
+     - signoff-7
+   * - slice, skew over its registers (sign-off's ``clock_skew``)
+     - 80 ps (budget 60 ps)
+     - 76.8 ps (TT 60.8, FF 53.4)
+     - signoff-7
+   * - slice, port registers against the mean arrival
+     - 47.15 ps (5% of the period)
+     - 31.5 ps (TT 25.1, FF 22.3)
+     - signoff-7
+   * - slice, clock pin slew at TT
+     - 60 ps
+     - 46.4 ps
+     - signoff-7
    * - top trunk, port to the slice clock pins
-     - 245 ps (share)
+     - 330 ps (budget)
      - 321 to 325 ps
      - route-9
    * - top, mean arrival at the top's own ``core_clk`` registers
      - none
      - 718.0 ps (FF 485.4)
      - signoff-4
-   * - ``core_clk`` port to the latest register (flat)
+   * - top, port registers against the mean arrival
+     - 47.15 ps (5% of the period)
+     - 46.0 ps
+     - signoff-4
+   * - top, clock pin slew at TT
+     - 60 ps
+     - 124.8 ps
+     - signoff-4
+   * - slice, latest register from the slice's clock pin (flat, slice of
+       route-4)
+     - 350 ps
+     - 440 to 450 ps
+     - signoff-3
+   * - ``core_clk`` port to the latest register (flat, slice of route-4)
      - 595 ps
      - top registers 813 ps, slice registers 825 to 873 ps
      - signoff-3
-   * - skew within a slice (flat)
+   * - skew within a slice (flat, slice of route-4)
      - 80 ps
      - 120.1 ps
      - signoff-3
-   * - skew over the die (flat)
+   * - skew over the die (flat, slice of route-4)
      - 100 ps
      - 211.1 ps (FF 230.7)
      - signoff-3
-   * - port registers against the mean arrival
-     - 47.15 ps (5% of the period)
-     - slice 42.3 ps, top 46.0 ps
-     - signoff-5, signoff-4
-   * - clock pin slew at TT
-     - 60 ps
-     - slice 61.5 ps, top 124.8 ps
-     - signoff-5, signoff-4
 
-The flat figures of run signoff-3 come from the project's flat timing script
-on the top of run route-9 with the slice of run route-4, the slice that the
-top was built on. The chip's tree must balance the block at its measured
-insertion delay, not at the target, until these rows close.
+The slice's figures are sign-off's own on the layout of route-15. Its
+arrivals are taken over the 9,479 register clock pins, without the macros,
+and its skew figure is the latest arrival less the earliest. The slice's
+tree meets the specification's limits but not its budgets of 250 ps and
+60 ps. The flat figures of run signoff-3 come from the project's flat timing
+script on the top of run route-9 with the slice of run route-4, the slice
+that the top was built on. The flat script has not run on the slice of
+signoff-7. The chip's tree must balance the block at its measured insertion
+delay, not at the target, until these rows close.
 
 
 Port budgets
@@ -198,8 +232,9 @@ it for outputs, with the SS mean for ``-max`` and the FF mean for ``-min``.
 The arrivals used head each SDC as a comment. Each number is exact only at
 the corner that it was taken from, so port paths must be read at SS for
 setup and at FF for hold. Setup at FF or hold at SS on a port path is off
-by the difference of the two means (about 140 ps in the slice). The means
-are measured with ``scan_en`` low in both modes, since the tree is the same.
+by the difference of the two means (85.0 ps in the slice of route-15). The
+means are measured with ``scan_en`` low in both modes, since the tree is the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +245,9 @@ are measured with ``scan_en`` low in both modes, since the tree is the same.
      - FF
      - layout
    * - slice, ``core_clk``
-     - 382.7 ps
-     - 241.9 ps
-     - route-11
+     - 268.2 ps
+     - 183.2 ps
+     - route-15
    * - top, ``core_clk``
      - 718.2 ps
      - 485.5 ps
@@ -222,12 +257,16 @@ are measured with ``scan_en`` low in both modes, since the tree is the same.
      - 57.0 ps
      - route-9
 
-Read back in a bare OpenSTA session with the netlist, the SS and FF
-Liberty and the SPEF, the ``func`` SDC of the slice gives +3.25 ps of setup
-at SS and +1.38 ps of hold at FF, and that of the top, with the slice views
-that it was built on, +9.82 ps and -26.88 ps. These are the figures that
-sign-off read on the same layouts (route-11 with its ECO, and run
-signoff-4), so the numbers stand for the budgets (run handoff-1).
+The slice's means are the ones that sign-off measured on the same layout
+(run signoff-7). Read back in a bare OpenSTA session with the netlist, the
+SS and FF Liberty and the SPEF, the slice's ``func`` SDC gives +10.74 ps
+of setup at SS and +2.01 ps of hold at FF (``make slice-handoff`` on
+route-15), where sign-off read +10.7 ps and +0.17 ps (run signoff-7). The
+setup figures agree. The hold figures differ by 1.8 ps, and the difference
+has not been traced, so hold on the slice's ports is judged by sign-off's
+figure. The top's ``func`` SDC, with the slice views that the top was built
+on (route-4's), gives +9.82 ps and -26.88 ps, the figures that sign-off read
+on the same layout (runs handoff-1 and signoff-4).
 
 The slice's own budgets, which its views and SDC carry, are 250 ps for
 ``-max`` and 20 ps for ``-min`` on every port, with a ``BUFx4_ASAP7_75t_L``
@@ -340,9 +379,9 @@ the sum.
      - run
    * - slice alone
      - 0.6%
-     - 0.526%
-     - 0.513%
-     - signoff-5
+     - 0.361%
+     - 0.370%
+     - signoff-7
    * - top, each slice as one current, M8 and M9 every 8 um
      - 1.8%
      - 2.424%
@@ -364,9 +403,12 @@ the sum.
      - 2.35%
      - signoff-3
 
-The sum of run signoff-3 holds the slice of run signoff-1, before its
-denser straps. The 6 um mesh has not yet been built into a routed top, and
-no sum has been taken with the slice of signoff-5.
+The slice's drop is taken with ideal supplies on the 17 M7 pin shapes of
+each rail. Its worst point on VDD is a hold buffer (2.53 mV) and on VSS a
+clock tap buffer (2.59 mV), both in one lane channel between the macros (run
+signoff-7). The sum of run signoff-3 holds the slice of run signoff-1,
+before its denser straps. The 6 um mesh has not yet been built into a routed
+top, and no sum has been taken with the slice of signoff-7.
 
 
 SRAM model
@@ -384,19 +426,19 @@ drop) is therefore an estimate.
 Not checked
 -----------
 
-- The hand-off target was tested on the route-11 slice with its ECO and
-  on the top of run route-9, which was built on the slice of run route-4,
-  so that test's top Liberty includes route-11's slice views while its GDS
-  holds route-4's slice. A consistent set needs a top built on the
-  hand-off's slice.
-- With that test's route-11 slice views, the top's ``func`` SDC reads
-  -28.06 ps of setup at SS and -45.23 ps of hold at FF (run handoff-1).
+- The slice's hand-off files are those of route-15, but the top's were
+  last written in run handoff-1, from the top of run route-9, which was
+  built on the slice of run route-4, with route-11's slice views in its
+  Liberty. A consistent set needs the top routed and signed off on
+  route-15's views.
+- With route-11's slice views, the top's ``func`` SDC reads -28.06 ps of
+  setup at SS and -45.23 ps of hold at FF (run handoff-1).
 - The timing models were not compared with sign-off's timing of the same
   layout, and the hand-off SDCs were read back at SS and FF alone.
 - In ``shift`` a bare OpenSTA session passes no clock edge through a clock
   gate whose test enable is held at 1, so it leaves the registers behind
-  the gates untimed (8,062 endpoints in the slice, 11,986 at the top).
-  Sign-off times them.
+  the gates untimed (8,062 endpoints in the slice of route-15, 11,986 at
+  the top of route-9 in run handoff-1). Sign-off times them.
 - Only one extraction corner exists, so no SPEF carries minimum or maximum
   RC.
 - The power check integrates the whole ``virus`` run, not the looping BIST
@@ -405,6 +447,6 @@ Not checked
   that the flow now writes for the 6 um mesh, whose points miss route-9's
   8 um straps, so the virus target's output has no top drop and no IR sum
   yet (run handoff-1).
-- The open rows of ``signoff/pending``: the slice's clock pin and data pin
-  slew, the top's hold, clock pin slew, IR drop, DRC and levels, and the
-  flat insertion delay, skew, timing and summed IR drop.
+- The open rows of ``signoff/pending``: the top's hold, clock pin slew, IR
+  drop, DRC and levels, and the flat insertion delay, skew, timing and
+  summed IR drop. The slice has none.

@@ -19,11 +19,14 @@ full sign-off run. The top counts each slice with the power of the slice
 run that it finds beside its own folder by the digest of the slice's GDS,
 so the slice runs first and with ``lvs``, which reads that GDS.
 
-The figures below come from the sign-off runs signoff-5 (the slice of run
-route-11) and signoff-4 (the top of run route-9, built on the slice of run
-route-4), and the die's power with the newer slice from this target's run
-handoff-1. Macro power rests on the abstract ``fakeram_256x64`` model, so
-every figure that includes it is an estimate.
+The slice's figures below come from run signoff-7, the passing sign-off of
+the slice of run route-15. The top has not been signed off on that slice.
+It is being routed on the slice's views as run route-18, and until its
+sign-off the top's rows keep the figures of older runs: run signoff-4 (the
+top of run route-9, built on the slice of run route-4) and this target's
+run handoff-1 (the same top counted with the slice of run route-11). Each
+row names its run. Macro power rests on the abstract ``fakeram_256x64``
+model, so every figure that includes it is an estimate.
 
 
 Window
@@ -40,9 +43,10 @@ time 0 to its end. No narrower window is configured.
      - window
      - content
    * - slice
-     - 17,206.8 ns, 18,227 cycles of ``core_clk`` at 0.944 ns (signoff-5)
-     - BIST engine active (``bist_active``) in 92.9% of the window, the
-       rest being traffic before and after BIST
+     - 17,206.8 ns, 18,227 cycles of ``core_clk`` at 0.944 ns (signoff-7)
+     - BIST engine active (``bist_active``) in 92.9% of the window, loop
+       mode (``ctl_bist_loop``) from 221 ns to 3,997 ns by the bench's
+       figures, and traffic before and after BIST
    * - top
      - 7,809.5 ns, 8,281 cycles of ``core_clk`` at 0.943 ns and 780 of
        ``reg_clk`` at 10 ns (signoff-4)
@@ -58,7 +62,7 @@ Toggle rates
 ------------
 
 Rates are transitions per ``core_clk`` cycle, averaged over the pins of each
-group and over the window of the slice run (signoff-5). A clock pin reads
+group and over the window of the slice run (signoff-7). A clock pin reads
 2.0, and a net that changes in every cycle reads 1.0.
 
 .. list-table::
@@ -93,25 +97,27 @@ group and over the window of the slice run (signoff-5). A clock pin reads
      - 1,024
      - 0.075
      - 0.089
-   * - lane buses (outputs of the lane channels' launch and write queue
+   * - lane buses (outputs of the registers of the four lanes in the
+       channels: launch, write queue, address, grant and read enable
        registers)
      - 2,134
      - 0.467
      - 0.931
    * - register and clock gate clock pins
-     - 9,555
-     - 0.963
+     - 9,673
+     - 0.976
      - 2.000
-   * - gated clocks (clock gate outputs)
-     - 73
-     - 0.660
+   * - gated clocks (outputs of the 73 clock gates and the 121 copies that
+       the tree stage adds)
+     - 194
+     - 0.568
      - 1.906
    * - BIST engine registers
      - 1,142
      - 0.062
      - 0.949
    * - all other registers
-     - 6,206
+     - 6,203
      - 0.003
      - 0.996
 
@@ -129,7 +135,7 @@ An access is a cycle with ``ce_in`` high. Each macro's power is its
 Liberty power in the power check's table plus the 0.01 mW that the slice's
 sign-off configuration adds to each macro (``power.macro_mw``), which
 ``scripts/sram_power.py`` judges against the specification's 3.0 mW. On
-signoff-5 it passes with 3.002 to 3.004 mW.
+signoff-7 it passes with 3.002 to 3.004 mW.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +160,7 @@ signoff-5 it passes with 3.002 to 3.004 mW.
    * - r0 l3
      - 17,080
      - 7,762
-     - 3.003
+     - 3.002
    * - r1 l0
      - 17,075
      - 7,762
@@ -170,7 +176,7 @@ signoff-5 it passes with 3.002 to 3.004 mW.
    * - r1 l3
      - 17,073
      - 7,760
-     - 3.003
+     - 3.002
    * - r2 l0
      - 17,073
      - 7,760
@@ -178,11 +184,11 @@ signoff-5 it passes with 3.002 to 3.004 mW.
    * - r2 l1
      - 17,072
      - 7,759
-     - 3.002
+     - 3.003
    * - r2 l2
      - 17,071
      - 7,758
-     - 3.002
+     - 3.003
    * - r2 l3
      - 17,069
      - 7,756
@@ -198,14 +204,16 @@ signoff-5 it passes with 3.002 to 3.004 mW.
    * - r3 l2
      - 17,061
      - 7,753
-     - 3.003
+     - 3.004
    * - r3 l3
      - 17,060
      - 7,752
      - 3.002
 
-Of each macro's power, 2.853 mW is internal power at the clock pin and
-0.129 mW leakage, which do not depend on the access pattern (run sram-1).
+In signoff-7 the Liberty charges each macro 2.86 mW of internal power,
+0.001 to 0.003 mW of switching power and 0.129 mW of leakage. Of the
+internal power, 2.853 mW is at the clock pin (run sram-1), so a macro's
+power hardly depends on the access pattern.
 
 
 Total power
@@ -219,10 +227,10 @@ Total power
      - virus power (mW)
      - 1.25 times (mW)
      - run
-   * - slice (macros 48.04, clock 7.24, registers 8.27, other logic 10.69)
-     - 74.25
-     - 92.81
-     - signoff-5
+   * - slice (macros 48.04, clock 5.88, registers 8.73, other logic 8.01)
+     - 70.66
+     - 88.33
+     - signoff-7
    * - die, with each slice at 76.88 mW (the slice of signoff-1) and the
        top's own cells at 5.99 mW
      - 621.06
@@ -234,7 +242,9 @@ Total power
      - 749.95
      - handoff-1
 
-Power is taken at the typical corner in ``func``, from activity without
-cell delays, so glitch power is left out. The IR limits are applied at
-virus power, where 3% at 1.25 times becomes 2.4%, as the specification
-derives under Power grid and IR drop.
+The slice's macro figure is the Liberty power of the sixteen macros,
+47.88 mW, plus 0.16 mW added by the configuration. No die figure has been
+taken with the slice of signoff-7. Power is taken at the typical corner in
+``func``, from activity without cell delays, so glitch power is left out.
+The IR limits are applied at virus power, where 3% at 1.25 times becomes
+2.4%, as the specification derives under Power grid and IR drop.
