@@ -10,6 +10,8 @@ COMMON_TCL := flow/common/platform.tcl flow/common/openroad.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -c
 
+comma := ,
+
 # A stamp holds the hash of a stage's inputs and is rewritten only when
 # that hash changes, so a stage reruns on a change of content, never of date.
 # $(call content_stamp,stamp,files,text)
@@ -72,9 +74,9 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2) \
 test -s $(3)
 endef
 
-# $(call gds_image,gds,picture,log)
+# $(call gds_image,gds,picture,log[,metals left out])
 define gds_image
 klayout -zz -r flow/common/gds_image.py -rd gds=$(1) -rd out=$(2) -rd width=1200 \
-  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }; \
+  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp $(if $(4),-rd hide=$(4)) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }; \
 test -s $(2)
 endef

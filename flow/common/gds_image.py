@@ -12,12 +12,13 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, 0)
 view.load_layer_props(layers)
+hidden = set(hide.split(",")) if "hide" in globals() else set()
 metal = re.compile(r"\b(M[2-9]) drawing$")
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current().dup()
     match = metal.search(props.name)
-    props.visible = bool(match)
+    props.visible = bool(match) and match.group(1) not in hidden
     if match:
         props.dither_pattern = 0
         props.fill_color = colours[match.group(1)]

@@ -292,4 +292,4 @@ top-final: $(TOP_BUILD)/6_final.gds
 
 top-final-image: $(TOP_REPORTS)/final.png
 $(TOP_REPORTS)/final.png: $(TOP_BUILD)/6_final.gds flow/common/gds_image.py
-	@$(call gds_image,$<,$@,$(TOP_LOGS)/6_3_image.log)
+	@$(call gds_image,$<,$@,$(TOP_LOGS)/6_3_image.log,M8$(comma)M9)
