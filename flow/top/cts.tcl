@@ -232,7 +232,7 @@ for {set k 0} {$k < [llength $column_x]} {incr k} {
 }
 
 # trunk wires
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+create_ndr -name clock_trunk -spacing $clock_trunk_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -13,14 +13,14 @@ set clock_wire_layer M7
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_slew 50
 set far_register_reach 30
-# Wide trunk wires on M6 and M7 only, the trunk's layers in the plan. On
-# M2 to M7 (run route-6) the router's double-width M5 pieces met vias in
-# shapes that are not rectangles, and 96 of the 102 violations left after
-# eight passes were Rect Only on the trunk's nets. The kit forbids a width
-# of an even multiple of the minimum on M4 to M7 (M6.W.3 and M7.W.3, 14
-# markers at run signoff-4), so the trunk is three times the minimum wide,
-# the nearest legal width above double, at double spacing.
-set clock_trunk_width {M6:M7 *3}
+# Trunk wires on M6 and M7 only, the trunk's layers in the plan, at double
+# spacing. On M2 to M7 (run route-6) the router's double-width M5 pieces met
+# vias in shapes that are not rectangles, and 96 of the 102 violations left
+# after eight passes were Rect Only on the trunk's nets. The trunk keeps the
+# minimum width: the extraction gives route-18's three-times-wide trunk the
+# resistance of a minimum-width wire (9.5 kOhm on clock_spine_net's 570 um),
+# while the global-route estimate takes a third of it, so the slice pins
+# read 252 to 262 ps at SS on the estimate and 327 to 403 ps extracted.
 set clock_trunk_spacing {M6:M7 *2}
 # Hold is repaired at the tree stage on placement estimates and again on
 # the global route. A margin of 40 ps at the tree stage asked for over 9,782
@@ -60,6 +60,11 @@ if {[info exists ::env(SLICE_INSERTION)]} {
 # repeater 120 um down the channel to the pin, again gave 662 ps of slew
 # and 219 ps of wire; 60 um leaves room for that detour.
 set max_wire_length 60
+
+# Slew is repaired at global route to 40% under the limit, as in the slice:
+# route-18 repaired to the limit and read 0.339 ns at FF on 52 data pins in
+# sign-off (limit 0.32 ns).
+set repair_slew_margin 40
 
 # routing
 # At 0.25 global route left one overflowed cell at the spine centre and

@@ -26,8 +26,26 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $report_dir/congestion.rpt
 
+# The clock tree's buffers stay out of the repair. Route-18's setup repair
+# swapped the trunk buffers to SLVT, hold was then repaired on that faster
+# trunk, and the ECO's return of the tree to LVT moved the slice pins 40 to
+# 47 ps later again. The clock gates stay free, since their enable nets may
+# need buffers.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

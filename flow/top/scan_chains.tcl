@@ -44,36 +44,28 @@ foreach inst [$block getInsts] {
 }
 
 # stitching
-# Chains 0 to 7 enter at their scan_in pin, run through the top registers of
-# their slice's quarter from the strip nearest that pin, and end in the
-# slice's four chains, whose scan_out[3] drives the scan_out pin. With the
-# slice first (run route-9) the port's half-cycle budget had to cover about
-# 280 um down a channel and along the spine to the slice's scan_in[0] pin,
-# and missed by 31 ps at SS; the top registers now take that span with a
-# full cycle. Chain 8 ends in the top registers towards its scan_out pin,
-# and may not end on the first stage of a synchronizer, so such a register
-# moves one place up.
+# Each core chain enters at its scan_in pin, which drives its slice's
+# scan_in[0] as in the RTL, and leaves the slice's scan_out[3] through the
+# top registers of the slice's quarter towards its scan_out pin. With the
+# top registers first (route-16 to route-18) the slices' scan_in[0] pins
+# were rewired, and sign-off's rtl and equiv checks read them as changed
+# macro inputs, since only ports can be declared as inserted. Chain 8 runs
+# through the reg_clk registers alone. No chain may end on the first stage
+# of a synchronizer, so such a register moves one place up.
 set held {}
 for {set chain 0} {$chain < 9} {incr chain} {
-  set in_pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  set in_x [expr {([$in_pin xMin] + [$in_pin xMax]) / 2}]
-  set from [port_net "scan_in\[$chain\]"]
   if {$chain == 8} {
-    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set order [strip_order $members($chain) $pin_x -increasing]
-    if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 0] getName]]} {
-      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
-    }
-    lappend held {*}[stitch_chain $from $order "scan_out\[$chain\]"]
+    set from [port_net "scan_in\[$chain\]"]
   } else {
-    set order [lreverse [strip_order $members($chain) $in_x -increasing]]
-    set slice_in [$slice($chain) findITerm {scan_in[0]}]
-    lappend held [$slice_in getNet]
-    $slice_in disconnect
-    $slice_in connect [stitch_members $from $order]
-    lappend held {*}[stitch_chain [output_net $slice($chain) {scan_out[3]}] {} "scan_out\[$chain\]"]
+    set from [output_net $slice($chain) {scan_out[3]}]
   }
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set order [strip_order $members($chain) $pin_x -increasing]
+  if {[llength $order] > 1 && [string match *stage1* [[lindex $order end 0] getName]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  }
+  lappend held {*}[stitch_chain $from $order "scan_out\[$chain\]"]
   puts [format "chain %d: %d registers" $chain [llength $order]]
 }
 puts "removed [remove_unloaded_drivers $held] tie and buffer cells"
