@@ -90,8 +90,14 @@ proc delay_stage {name iterm x y} {
   $iterm connect [place_buffer $name $clock_delay_buffer $x $y $net]
 }
 
+# Arrivals are measured on a global route of the whole top. On placement
+# estimates the tree read the slice pins about 30 ps and the registers
+# about 46 ps earlier than on the global route after it (run route-19),
+# whose estimate agrees with the extraction of a routed top (route-18).
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 proc update_arrivals {} {
-  estimate_parasitics -placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   sta::worst_slack_scene [sta::find_scene slow] max
 }
 
@@ -263,9 +269,12 @@ update_arrivals
 # The spine's gated skid nets left registers far from their leaf buffer
 # (124.8 ps of clock-pin slew at TT, run signoff-3). The new buffers join
 # the group of the leaf they come from, so the balancing below counts them.
-if {[buffer_far_registers $far_register_reach $leaf_slew $leaf_buffer] > 0} {
-  update_arrivals
-}
+# They are inserted on placement estimates: on the global route's, the
+# resizer legalizes each new buffer at once, and the detailed placer then
+# stopped on signal 8 in Opendp::pointOffMacro.
+estimate_parasitics -placement
+buffer_far_registers $far_register_reach $leaf_slew $leaf_buffer
+update_arrivals
 
 # register groups
 # Each register belongs to the clock gate or the tap above it.
@@ -428,8 +437,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # repair
+# The repair keeps the placement estimates, since its new buffers have no
+# global route.
 update_arrivals
 report_latency "before repair"
+estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

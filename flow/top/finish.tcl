@@ -5,7 +5,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_segment 220.0
+# Trunk buffers every 110 um: with 220 um the global route read the slice
+# pins 352 to 403 ps at SS, with 110 um 346 to 361 ps (run route-19).
+set clock_segment 110.0
 set clock_wire_layer M7
 # Registers over this reach from their leaf buffer, on a leaf net whose
 # clock-pin slew at SS on placement estimates is over the bound, get a
