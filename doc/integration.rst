@@ -6,18 +6,21 @@ which contains eight placed instances of the hardened slice ``rsu_slice``. It
 sits between the receive parser, which drives its west edge, and the decrypt
 engine, which takes its east edge. The ports are listed in the interface
 specification, and the outline and pin edges in the specification, Floorplan
-and clocking. The routed die is 800.2 um by 425.5 um (run route-9), and the
-slice 189.3 um by 194.4 um (run signoff-7). Signals use layers up to M7, and
-M8 and M9 carry the power grid.
+and clocking. The routed die is 800.2 um by 425.5 um (run signoff-8), and
+the slice 189.3 um by 194.4 um (run signoff-7). Signals use layers up to
+M7, and M8 and M9 carry the power grid.
 
 The slice is signed off. Run signoff-7, on the slice of run route-15, ends
 SIGNOFF PASS with 28 checks passed, and the slice has no open row in
-``signoff/pending``. The top is not signed off. Its last full sign-off run
-(signoff-4, on the top of run route-9, which was built on the slice of run
-route-4) ends SIGNOFF OPEN, and the top is being routed on route-15's views
-as run route-18. The slice's views and figures below are therefore those of
-the signed-off slice, the top's are still those of route-9 and the runs on
-it, and every figure names the run that made it.
+``signoff/pending``. The top is not signed off. It was routed on route-15's
+views as run route-18, and its sign-off run signoff-8 ends SIGNOFF FAIL
+with 24 checks passed, among them power, ir, drc, lvs and levels, and five
+failed: slack, clocks, electrical, equiv and rtl. The flow changes that
+followed from it are in run route-19, whose top has reached global route
+but has not been routed. The top's figures below come from signoff-8 where
+it measured them and describe a top that is not signed off. The top's
+hand-off files and its scan chain trace are still those of route-9, and
+every figure names the run that made it.
 
 
 Hand-off files
@@ -131,22 +134,6 @@ specification's. The measured figures are at SS unless stated.
      - 60 ps
      - 46.4 ps
      - signoff-7
-   * - top trunk, port to the slice clock pins
-     - 330 ps (budget)
-     - 321 to 325 ps
-     - route-9
-   * - top, mean arrival at the top's own ``core_clk`` registers
-     - none
-     - 718.0 ps (FF 485.4)
-     - signoff-4
-   * - top, port registers against the mean arrival
-     - 47.15 ps (5% of the period)
-     - 46.0 ps
-     - signoff-4
-   * - top, clock pin slew at TT
-     - 60 ps
-     - 124.8 ps
-     - signoff-4
    * - slice, latest register from the slice's clock pin (flat, slice of
        route-4)
      - 350 ps
@@ -172,8 +159,59 @@ tree meets the specification's limits but not its budgets of 250 ps and
 60 ps. The flat figures of run signoff-3 come from the project's flat timing
 script on the top of run route-9 with the slice of run route-4, the slice
 that the top was built on. The flat script has not run on the slice of
-signoff-7. The chip's tree must balance the block at its measured insertion
-delay, not at the target, until these rows close.
+signoff-7.
+
+The top's figures below are those of route-18, a top that is not signed
+off. Its sign-off run signoff-8 fails on clocks among other checks, and the
+tree of run route-19 will change them once it is routed.
+
+.. list-table:: clocks of the top of route-18, not signed off
+   :header-rows: 1
+   :widths: 44 16 24 16
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - top trunk, port to the slice clock pins
+     - 330 ps (budget)
+     - 327.1 to 403.1 ps
+     - route-18
+   * - top, mean register clock arrival from the ``core_clk`` port
+       (sign-off's ``clock_latency``)
+     - none
+     - 597.2 ps (TT 476.0, FF 406.1)
+     - signoff-8
+   * - top, earliest and latest register clock arrival from the ports
+     - 595 ps
+     - 96 to 708 ps
+     - route-18
+   * - top, skew over its registers (sign-off's ``clock_skew``)
+     - none
+     - 153.9 ps
+     - signoff-8
+   * - top, ``core_clk`` port registers against the mean arrival
+     - 47.15 ps (5% of the period)
+     - 55.9 ps (TT 51.3, FF 48.3)
+     - signoff-8
+   * - top, mean register clock arrival from the ``reg_clk`` port
+     - none
+     - 92.1 ps (TT 66.9, FF 53.8)
+     - signoff-8
+   * - top, clock pin slew at TT
+     - 60 ps
+     - 95.2 ps, 9 of 7,592 pins over
+     - signoff-8
+
+The top's registers are balanced to the slice pins plus the slice's
+268 ps mean arrival (run route-18). The extracted trunk came out slower
+and less even than the estimate that the balance used, so the trunk is over
+its budget, the latest top register is over the 595 ps limit, and the
+worst port register (``drain_data[1284]``, at 653 ps) is over the port skew
+limit. The slew miss is at ``g_column[0].u_control.rst_n``. How sign-off
+forms the top's skew figure was not traced. The chip's tree must balance
+the block at its measured insertion delay, not at the target, until these
+rows close.
 
 
 Port budgets
@@ -266,7 +304,9 @@ setup figures agree. The hold figures differ by 1.8 ps, and the difference
 has not been traced, so hold on the slice's ports is judged by sign-off's
 figure. The top's ``func`` SDC, with the slice views that the top was built
 on (route-4's), gives +9.82 ps and -26.88 ps, the figures that sign-off read
-on the same layout (runs handoff-1 and signoff-4).
+on the same layout (runs handoff-1 and signoff-4). No hand-off SDC has been
+written from the top of route-18, whose ``core_clk`` registers sign-off
+measured at a mean of 597.2 ps at SS and 406.1 ps at FF (run signoff-8).
 
 The slice's own budgets, which its views and SDC carry, are 250 ps for
 ``-max`` and 20 ps for ``-min`` on every port, with a ``BUFx4_ASAP7_75t_L``
@@ -293,8 +333,11 @@ Scan
 The block has nine scan chains with full scan. Chains 0 to 7 are on
 ``core_clk``, each through a share of the top's ``core_clk`` registers and
 the four chains of one slice, and chain 8 holds the ``reg_clk`` registers.
-The flow puts the top's registers first on each chain. The top of run
-route-9 was stitched before that order was set, with its registers last. No chain ends on the first stage of a synchronizer. The scan
+The flow now enters each core chain's slice first and then runs the chain
+through the top's registers, which is the order of the RTL (run route-19).
+The top of run route-18 has the top's registers first, which sign-off's
+equiv and rtl checks reject (run signoff-8), and the top of run route-9 has
+them last. No chain ends on the first stage of a synchronizer. The scan
 flops have only an inverting output, so a chain inverts when it holds an
 odd number of flops.
 
@@ -358,15 +401,17 @@ Power and IR drop
 The supply pins are ``VDD`` and ``VSS``. They are fed from alternating VDD
 and VSS bumps on a 50 um checkerboard over the whole block, each a 16 um
 square landing on M9. Sign-off feeds each rail at points on the M9 straps
-under its pads: 576 a rail on the top of run route-9, with M8 and M9 every
-8 um a rail, and 776 (VDD) and 756 (VSS) in ``flow/top/bump_sources.toml``
-for the 6 um mesh that the flow now builds. The power virus, its activity
-and its power are given in Moorland-RSU power virus.
+under its pads, 776 on VDD and 756 on VSS on the top of run route-18, whose
+M8 and M9 carry 2 um straps every 6 um a rail (run signoff-8). The power
+virus, its activity and its power are given in Moorland-RSU power virus,
+and the hot spots in Hot spots of the static IR drop.
 
 The limit is 3% per rail at 1.25 times virus power, which is 2.4% of 0.7 V
 at virus power. Because the drops of the two levels add, it is shared as
 0.6% for the slice and 1.8% for the top, and the project's IR script judges
-the sum.
+the sum, with each slice's current placed at its own cells and macros. The
+top's figures are those of route-18, which is not signed off, and the sum
+is taken on that top with the signed-off slice.
 
 .. list-table::
    :header-rows: 1
@@ -382,33 +427,54 @@ the sum.
      - 0.361%
      - 0.370%
      - signoff-7
-   * - top, each slice as one current, M8 and M9 every 8 um
+   * - top alone, each slice as one current
      - 1.8%
-     - 2.424%
-     - 2.051%
-     - signoff-4
-   * - the same layout with M8 and M9 every 6 um (experiment)
-     - 1.8%
-     - 1.54%
-     - 1.68%
-     - grid-2
-   * - both levels summed, each slice's current at its cells
+     - 1.417%
+     - 1.549%
+     - signoff-8
+   * - both levels summed
      - 2.4%
-     - 2.33%
-     - 2.35%
-     - signoff-3
+     - 1.16%
+     - 1.15%
+     - signoff-7 and signoff-8
    * - worst clock buffer or inverter in that sum
      - 2.0%
-     - 2.33%
-     - 2.35%
-     - signoff-3
+     - 1.16%
+     - 1.15%
+     - signoff-7 and signoff-8
 
 The slice's drop is taken with ideal supplies on the 17 M7 pin shapes of
 each rail. Its worst point on VDD is a hold buffer (2.53 mV) and on VSS a
-clock tap buffer (2.59 mV), both in one lane channel between the macros (run
-signoff-7). The sum of run signoff-3 holds the slice of run signoff-1,
-before its denser straps. The 6 um mesh has not yet been built into a routed
-top, and no sum has been taken with the slice of signoff-7.
+clock tap buffer (2.59 mV), both in lane 2's channel between the macros
+(run signoff-7). In run signoff-8 the top's own worst points are the
+current points of ``u_slice5`` on VDD (9.92 mV) and ``u_slice0`` on VSS
+(10.84 mV). The sum peaks elsewhere, and its worst cells split between the
+levels as follows.
+
+.. list-table:: share of each level at the worst cell of the sum, at virus power
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - rail
+     - cell
+     - top
+     - slice
+     - sum
+   * - VDD
+     - ``u_slice4/hold17136``
+     - 5.60 mV (0.80%)
+     - 2.53 mV (0.36%)
+     - 8.12 mV (1.16%)
+   * - VSS
+     - ``u_slice7/clock_macro_quarter_15764``
+     - 5.96 mV (0.85%)
+     - 2.13 mV (0.30%)
+     - 8.08 mV (1.15%)
+
+The VSS cell is also the sum's worst clock cell. On VDD the worst clock cell
+is ``u_slice4/clock_macro_15759``, beside the hold buffer, at 8.11 mV
+(1.16%), of which the top gives 5.59 mV. The top of run signoff-4, with M8
+and M9 every 8 um a rail, read 2.424% and 2.051% alone, over its share.
 
 
 SRAM model
@@ -429,8 +495,8 @@ Not checked
 - The slice's hand-off files are those of route-15, but the top's were
   last written in run handoff-1, from the top of run route-9, which was
   built on the slice of run route-4, with route-11's slice views in its
-  Liberty. A consistent set needs the top routed and signed off on
-  route-15's views.
+  Liberty. None has been written from the top of route-18. A consistent
+  set needs the top routed and signed off on route-15's views.
 - With route-11's slice views, the top's ``func`` SDC reads -28.06 ps of
   setup at SS and -45.23 ps of hold at FF (run handoff-1).
 - The timing models were not compared with sign-off's timing of the same
@@ -443,10 +509,10 @@ Not checked
   RC.
 - The power check integrates the whole ``virus`` run, not the looping BIST
   alone.
-- The top's ``ir`` did not run on the top of run route-9 with the bump list
-  that the flow now writes for the 6 um mesh, whose points miss route-9's
-  8 um straps, so the virus target's output has no top drop and no IR sum
-  yet (run handoff-1).
-- The open rows of ``signoff/pending``: the top's hold, clock pin slew, IR
-  drop, DRC and levels, and the flat insertion delay, skew, timing and
-  summed IR drop. The slice has none.
+- The open rows of ``signoff/pending``: the top's slack, clocks,
+  electrical, equiv and rtl from run signoff-8, and the flat insertion
+  delay, skew and timing, which have not run on the slice of signoff-7.
+  The slice has none.
+- The top of route-19 has not been routed. Of its flow changes, sign-off
+  has judged only the chain order, whose rtl and equiv checks pass on its
+  global route (run route-19).

@@ -20,12 +20,11 @@ run that it finds beside its own folder by the digest of the slice's GDS,
 so the slice runs first and with ``lvs``, which reads that GDS.
 
 The slice's figures below come from run signoff-7, the passing sign-off of
-the slice of run route-15. The top has not been signed off on that slice.
-It is being routed on the slice's views as run route-18, and until its
-sign-off the top's rows keep the figures of older runs: run signoff-4 (the
-top of run route-9, built on the slice of run route-4) and this target's
-run handoff-1 (the same top counted with the slice of run route-11). Each
-row names its run. Macro power rests on the abstract ``fakeram_256x64``
+the slice of run route-15. The top's figures come from run signoff-8, the
+sign-off of the top of run route-18, which was routed on that slice's
+views. Signoff-8 ends SIGNOFF FAIL on slack, clocks, electrical, equiv and
+rtl, but its power and ir checks pass, and it counts each slice at the
+70.66 mW of signoff-7. Macro power rests on the abstract ``fakeram_256x64``
 model, so every figure that includes it is an estimate.
 
 
@@ -48,10 +47,10 @@ time 0 to its end. No narrower window is configured.
        mode (``ctl_bist_loop``) from 221 ns to 3,997 ns by the bench's
        figures, and traffic before and after BIST
    * - top
-     - 7,809.5 ns, 8,281 cycles of ``core_clk`` at 0.943 ns and 780 of
-       ``reg_clk`` at 10 ns (signoff-4)
-     - loop mode (``ctl_bist_loop`` at each slice) in 50.1% of the window,
-       from 1,053 ns to 4,929 ns by the bench's figures, with traffic
+     - 8,259.5 ns, 8,758 cycles of ``core_clk`` at 0.943 ns and 825 of
+       ``reg_clk`` at 10 ns (signoff-8)
+     - loop mode (``ctl_bist_loop`` at each slice) in 47.3% of the window,
+       from 1,344 ns to 5,219 ns by the bench's figures, with traffic
        before and after
 
 The bench runs the slice clock at 0.944 ns, which sign-off accepts within
@@ -62,14 +61,15 @@ Toggle rates
 ------------
 
 Rates are transitions per ``core_clk`` cycle, averaged over the pins of each
-group and over the window of the slice run (signoff-7). A clock pin reads
-2.0, and a net that changes in every cycle reads 1.0.
+group and over the window of the level's run. A clock pin reads 2.0, and a
+net that changes in every cycle reads 1.0. The slice's rates come from
+run signoff-7.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 12 19 19
 
-   * - group
+   * - slice group
      - pins
      - mean
      - highest
@@ -123,9 +123,52 @@ group and over the window of the slice run (signoff-7). A clock pin reads
 
 The address counts in binary and steps every second cycle, and a read
 returns data that rarely differs from the read before, so addresses and
-read data toggle far less than the write data (run sram-1). At the top
-(signoff-4) the top's own register clock pins average 0.222 and its
-register outputs 0.018.
+read data toggle far less than the write data (run sram-1).
+
+The top's rates come from the activity of run signoff-8. The BIST runs
+inside the slices, so the top's own registers toggle little, and the
+ingress traffic is shared among the eight slices' write ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 19 19
+
+   * - top group
+     - pins
+     - mean
+     - highest
+   * - slice clock pins (``core_clk`` of ``u_slice0`` to ``u_slice7``)
+     - 8
+     - 2.000
+     - 2.000
+   * - register clock pins, both clocks
+     - 7,592
+     - 0.232
+     - 2.000
+   * - register outputs
+     - 7,592
+     - 0.020
+     - 0.991
+   * - gated clocks (outputs of the 20 clock gates)
+     - 20
+     - 0.114
+     - 0.313
+   * - slice write data (``wr_tdata`` of the eight slices)
+     - 2,048
+     - 0.046
+     - 0.085
+   * - slice drain data (``dr_tdata`` of the eight slices)
+     - 2,048
+     - 0.009
+     - 0.019
+   * - ingress data (``in_tdata``)
+     - 256
+     - 0.186
+     - 0.194
+   * - drain data (``out_tdata``)
+     - 256
+     - 0.074
+     - 0.081
 
 
 Macros
@@ -231,20 +274,17 @@ Total power
      - 70.66
      - 88.33
      - signoff-7
-   * - die, with each slice at 76.88 mW (the slice of signoff-1) and the
-       top's own cells at 5.99 mW
-     - 621.06
-     - 776.33
-     - signoff-4
-   * - die, with each slice at 74.25 mW (the slice of route-11 with its
-       ECO) and the top's own cells at 5.99 mW
-     - 599.96
-     - 749.95
-     - handoff-1
+   * - die, with each slice at the 70.66 mW of signoff-7 and the top's
+       own cells at 6.03 mW (clock 2.06, registers 1.73, other logic 2.24)
+     - 571.33
+     - 714.16
+     - signoff-8
 
 The slice's macro figure is the Liberty power of the sixteen macros,
-47.88 mW, plus 0.16 mW added by the configuration. No die figure has been
-taken with the slice of signoff-7. Power is taken at the typical corner in
-``func``, from activity without cell delays, so glitch power is left out.
+47.88 mW, plus 0.16 mW added by the configuration. The die's slice part is
+565.30 mW, eight times the slice's run. The earlier top of run signoff-4,
+built on the slice of run route-4 and counting each copy at 76.88 mW, read
+621.06 mW. Power is taken at the typical corner in ``func``, from activity
+without cell delays, so glitch power is left out.
 The IR limits are applied at virus power, where 3% at 1.25 times becomes
 2.4%, as the specification derives under Power grid and IR drop.
