@@ -661,3 +661,58 @@ of the sign-off runs, written by ``signoff run --record``.
      - not routed
      - trunk 309 to 313 ps, registers 546 to 601 ps at SS (estimate)
      - `route-17 <route-17.rst>`__
+   * - ci-4
+     - 5eafef9
+     - both
+     - continuous-integration trial on a clean clone, two cores beside the top's detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,504 s, 9 of 9 steps pass
+     - `ci-4 <ci-4.rst>`__
+   * - route-18
+     - 78142e2
+     - top
+     - route-17's global route to GDS: detailed route, ECO, final stage
+     - -38.7 (ECO)
+     - n/a
+     - -66.3 (ECO, 219 hold swaps)
+     - n/a
+     - 0 after 12 passes, 8,008 s at 12 threads
+     - slice pins 327 to 403 ps at SS extracted, against 252 to 262 ps on the global-route estimate
+     - `route-18 <route-18.rst>`__
+   * - signoff-8
+     - 5eafef9
+     - top
+     - full sign-off run on route-18 with the slice of signoff-7: SIGNOFF FAIL, 24 checks pass
+     - -12.2 (output), -2.0 (register)
+     - n/a
+     - -66.3, 267 endpoints
+     - n/a
+     - drc passes
+     - drop 1.42% and 1.55%; 571.33 mW; fails slack, clocks, electrical, equiv, rtl
+     - `signoff-8 <signoff-8.rst>`__
+   * - scripts-2
+     - adbcd75
+     - both
+     - flat timing, flat clocks, SLVT, utilization, SRAM power and the IR sum on signoff-7 and signoff-8
+     - -20.9 (flat)
+     - -51.8
+     - -66.3 (flat)
+     - n/a
+     - n/a
+     - insertion 747.1 ps from the port, skew 206.1 ps chip-wide; IR sum 1.45% and 1.44% at 1.25 times
+     - `scripts-2 <scripts-2.rst>`__
+   * - route-19
+     - adbcd75
+     - top
+     - the top from its scan chains to global route with a minimum-width trunk, in three variants
+     - +12.0 (C, global route)
+     - n/a
+     - -33.2 (C, global route)
+     - n/a
+     - not routed
+     - slice pins 347 to 367 ps at SS (C); ``--only rtl,equiv`` passes on the new chain order
+     - `route-19 <route-19.rst>`__

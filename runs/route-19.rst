@@ -108,5 +108,8 @@ What C leaves open:
   budget, and the register target, 616 ps from the port, is over the
   595 ps limit on insertion from the port before the slices' own trees
   count at all.
+- The hold repair on C's global route (route_hold.tcl) found the worst
+  slack at -33.2 ps and TNS -4,821 ps; it legalizes each new buffer, and
+  had placed 283 cells in about 25 minutes when it was stopped.
 - None of the variants was routed in detail; route-18's detailed route took
   8,008 s at 12 threads.

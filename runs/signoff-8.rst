@@ -3,8 +3,9 @@ signoff-8: the top of route-18 on the signed-off slice
 
 ``signoff run signoff/rsu_top.toml -j 14 --record`` on route-18's top,
 built on the views of route-15's slice, with the slice's own run
-signoff-7 (SIGNOFF PASS) beside it. The pending list held no top row, so
-every miss counts. The run took 5,500 s to its last check, DRC.
+signoff-7 (SIGNOFF PASS) beside it, from a checkout of commit 5eafef9
+whose pending list had its top rows taken out, so that every check that
+passed could close its row and every miss counts. The run took 5,500 s to its last check, DRC.
 
 .. code-block:: text
 

@@ -11,7 +11,7 @@ the slice `rsu_slice` is hardened once and placed eight times in the top
 
 ![routed slice](runs/pictures/slice_final_route-15.png)
 
-The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-9` in [runs/pictures/top_final_route-9.png](runs/pictures/top_final_route-9.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-18` (without its M8 and M9 straps) in [runs/pictures/top_final_route-18.png](runs/pictures/top_final_route-18.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
@@ -37,16 +37,16 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | slice static drop, virus power | 0.6% per rail | VDD 0.361%, VSS 0.370% | `signoff-7` | ea18b08 |
 | slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.66 mW | `signoff-7` | ea18b08 |
 | slice utilization | 54% | 55.72% | `route-11` | 105059d |
-| SLVT share | at most 32% | slice 5.6%, top 4.0% | `scripts-1` | b2e6b32 |
+| SLVT share | at most 32% | slice 7.1%, top 4.3% | `scripts-2` | adbcd75 |
 | full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff-7` | ea18b08 |
-| top trunk to the slice pins, at SS (estimate) | 330 ps | 309 to 313 ps | `route-17` | 5ca7978 |
-| top setup and hold, extracted, sign-off | not negative | setup +9.8 ps; hold -26.9 ps at FF at 427 endpoints (top on route-4's slice) | `signoff-4` | a9316df |
-| full `signoff run`, top | SIGNOFF PASS | SIGNOFF OPEN: 24 pass; slack, clocks, ir, levels and drc open | `signoff-4` | a9316df |
-| top static drop, each slice as one current | 1.8% per rail | 2.42% and 2.05% (M8 and M9 every 8 um); 1.54% and 1.68% on the same layout at 6 um (experiment `grid-2`) | `signoff-4` | a9316df |
-| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 2.24% and 2.12%, clock cells 2.01% and 2.12% (slice of signoff-6 in the 8 um top of signoff-4, mixed layouts) | `ir-maps-1` | 8f03991 |
-| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | not run on the designed tree; on the older pair: 915 ps, 253.3 ps, -41.1 ps, -58.8 ps | `scripts-1` | b2e6b32 |
-| die power, virus run (estimate) | | 599.96 mW (749.95 mW at 1.25 times) | `handoff-1` | b0e2563 |
-| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,378 s on two cores beside other runs, 9 of 9 (`ci-3`) | `ci-3` | 935b722 |
+| top trunk to the slice pins, at SS | 330 ps | 327 to 403 ps extracted (route-18); 347 to 367 ps on the global route of the current flow (route-19 C) | `route-18`, `route-19` | 78142e2, adbcd75 |
+| top setup and hold, extracted, sign-off | not negative | setup -2.0 ps, output -12.2 ps; hold -66.3 ps at FF at 267 endpoints | `signoff-8` | 5eafef9 |
+| full `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL: 24 pass (ir, drc, lvs, levels among them); slack, clocks, electrical, equiv and rtl fail | `signoff-8` | 5eafef9 |
+| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-8` | 5eafef9 |
+| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `scripts-2` | adbcd75 |
+| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 747.1 ps, 206.1 ps, -20.9 ps, -66.3 ps | `scripts-2` | adbcd75 |
+| die power, virus run (estimate) | | 571.33 mW (714.16 mW at 1.25 times) | `signoff-8` | 5eafef9 |
+| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,504 s on two cores beside other runs, 9 of 9 (`ci-4`) | `ci-4` | 5eafef9 |
 
 ## Status
 
@@ -56,22 +56,33 @@ synthesis without state machine recoding, which the rtl check needed
 (experiment rtl-1), with a wider slew margin at global route, which
 cleared electrical, and with ECO hold swaps on launching registers.
 
-**The top is not signed off.** Its latest routed and signed-off state is
-still route-9 and signoff-4, on an older slice. Run route-16 built it on
-route-13's routed views, reached global route with setup +11.0 ps and hold
-+11.4 ps, and was stopped in detailed route. Route-15's abstract and clock
-latency differ from route-13's, so the top was built again on route-15's
-own views (run route-17, commit 5ca7978): global route with setup +8.1 ps
-and hold +11.4 ps after 731 hold buffers, not yet routed in detail. The flat timing and clock scripts and
-the summed IR check have run only on mixed layouts, and `make signoff`
-has not run end to end in one invocation. Every miss stands in
-[signoff/pending](signoff/pending) with its figure and run.
+**The top is not signed off.** Route-18 routed it on route-15's views with
+no router violation, and its sign-off run signoff-8 passes 24 checks, among
+them ir (1.42% and 1.55% on the 6 um mesh), drc, lvs and levels, and fails
+slack (hold -66.3 ps at FF), clocks, electrical, equiv and rtl. The routed
+trunk came out about 70 to 140 ps slower than the global-route estimate that the
+hold repair used, because the estimate took a third of the resistance for
+the three-times-wide trunk and the trunk buffers were SLVT during the
+repair; the equiv and rtl misses come from a scan order that rewired the
+slices' `scan_in[0]` pins. The flow now keeps the trunk at minimum width,
+keeps the tree out of the repair, measures the tree stage's arrivals on a
+global route and enters each slice first in its chain (run route-19, to
+global route only): rtl and equiv pass there, the tree stage and the global
+route agree, and the top's own registers still spread over 110 ps. The
+summed IR of the real pair passes (1.45% at 1.25 times), and the flat
+scripts fail on insertion from the port (747 ps), skew (206 ps chip-wide)
+and the top's timing (run scripts-2). `make signoff` has not run end to end
+in one invocation. Every miss stands in [signoff/pending](signoff/pending)
+with its figure and run.
 
 The hand-off views (`make handoff`), the virus activity (`make
 virus-activity`), the integration notes ([doc/integration.rst](doc/integration.rst)),
 the virus summary ([doc/virus.rst](doc/virus.rst)) and the hot-spot note
 are in place and were built or drawn from the layouts that their records
-name. No release has been made, since the top is not signed off.
+name: the slice's views and figures come from route-15, the top's IR,
+virus and clock figures from route-18, which is not signed off, and the
+top's hand-off views were not rebuilt from it. No release has been made,
+since the top is not signed off.
 
 ## Tools and tests
 
