@@ -19,8 +19,9 @@ failed: slack, clocks, electrical, equiv and rtl. The flow changes that
 followed from it are in run route-19, whose top has reached global route
 but has not been routed. The top's figures below come from signoff-8 where
 it measured them and describe a top that is not signed off. The top's
-hand-off files and its scan chain trace are still those of route-9, and
-every figure names the run that made it.
+hand-off files were written from route-18 (run handoff-2), its scan chain
+trace is still that of route-9, and every figure names the run that made
+it.
 
 
 Hand-off files
@@ -82,7 +83,8 @@ hold misses at the level above.
 
 The top's files have the same names with ``rsu_top``, its GDS holds the
 slices' layout merged into its own, and its SPEF holds the top's own nets.
-They were last written in run handoff-1 from the top of route-9.
+They were written in run handoff-2 from the top of route-18, which is not
+signed off.
 
 The kit as installed has one set of extraction rules, so one SPEF serves
 every corner, as it does at sign-off. The timing models are written with
@@ -287,13 +289,13 @@ same.
      - 183.2 ps
      - route-15
    * - top, ``core_clk``
-     - 718.2 ps
-     - 485.5 ps
-     - route-9
+     - 597.2 ps
+     - 406.1 ps
+     - route-18
    * - top, ``reg_clk``
-     - 94.9 ps
-     - 57.0 ps
-     - route-9
+     - 92.1 ps
+     - 53.8 ps
+     - route-18
 
 The slice's means are the ones that sign-off measured on the same layout
 (run signoff-7). Read back in a bare OpenSTA session with the netlist, the
@@ -302,11 +304,10 @@ of setup at SS and +2.01 ps of hold at FF (``make slice-handoff`` on
 route-15), where sign-off read +10.7 ps and +0.17 ps (run signoff-7). The
 setup figures agree. The hold figures differ by 1.8 ps, and the difference
 has not been traced, so hold on the slice's ports is judged by sign-off's
-figure. The top's ``func`` SDC, with the slice views that the top was built
-on (route-4's), gives +9.82 ps and -26.88 ps, the figures that sign-off read
-on the same layout (runs handoff-1 and signoff-4). No hand-off SDC has been
-written from the top of route-18, whose ``core_clk`` registers sign-off
-measured at a mean of 597.2 ps at SS and 406.1 ps at FF (run signoff-8).
+figure. The top's ``func`` SDC, with route-15's slice views, gives
+-50.06 ps of setup at SS and -66.34 ps of hold at FF (run handoff-2). The
+hold figure is sign-off's (run signoff-8); sign-off read -12.2 ps of
+setup, and the difference has not been traced.
 
 The slice's own budgets, which its views and SDC carry, are 250 ps for
 ``-max`` and 20 ps for ``-min`` on every port, with a ``BUFx4_ASAP7_75t_L``
@@ -492,19 +493,15 @@ drop) is therefore an estimate.
 Not checked
 -----------
 
-- The slice's hand-off files are those of route-15, but the top's were
-  last written in run handoff-1, from the top of run route-9, which was
-  built on the slice of run route-4, with route-11's slice views in its
-  Liberty. None has been written from the top of route-18. A consistent
-  set needs the top routed and signed off on route-15's views.
-- With route-11's slice views, the top's ``func`` SDC reads -28.06 ps of
-  setup at SS and -45.23 ps of hold at FF (run handoff-1).
+- The slice's hand-off files are those of route-15 and the top's those of
+  route-18, built on route-15's views, but the top is not signed off
+  (run signoff-8) and its flow has changed since (run route-19).
 - The timing models were not compared with sign-off's timing of the same
   layout, and the hand-off SDCs were read back at SS and FF alone.
 - In ``shift`` a bare OpenSTA session passes no clock edge through a clock
   gate whose test enable is held at 1, so it leaves the registers behind
   the gates untimed (8,062 endpoints in the slice of route-15, 11,986 at
-  the top of route-9 in run handoff-1). Sign-off times them.
+  the top of route-18 in run handoff-2). Sign-off times them.
 - Only one extraction corner exists, so no SPEF carries minimum or maximum
   RC.
 - The power check integrates the whole ``virus`` run, not the looping BIST

@@ -716,3 +716,25 @@ of the sign-off runs, written by ``signoff run --record``.
      - not routed
      - slice pins 347 to 367 ps at SS (C); ``--only rtl,equiv`` passes on the new chain order
      - `route-19 <route-19.rst>`__
+   * - ci-5
+     - a5f2da4
+     - both
+     - continuous-integration trial on a clean clone, two cores beside the route-19 variants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,628 s, 9 of 9 steps pass
+     - `ci-5 <ci-5.rst>`__
+   * - handoff-2
+     - 5eafef9
+     - both
+     - hand-off views of route-15's slice and route-18's top
+     - -50.06 (top, read back)
+     - n/a
+     - -66.34 (top, read back)
+     - n/a
+     - n/a
+     - slice read back +10.74 ps and +2.01 ps
+     - `handoff-2 <handoff-2.rst>`__

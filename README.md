@@ -46,7 +46,7 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `scripts-2` | adbcd75 |
 | flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 747.1 ps, 206.1 ps, -20.9 ps, -66.3 ps | `scripts-2` | adbcd75 |
 | die power, virus run (estimate) | | 571.33 mW (714.16 mW at 1.25 times) | `signoff-8` | 5eafef9 |
-| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,504 s on two cores beside other runs, 9 of 9 (`ci-4`) | `ci-4` | 5eafef9 |
+| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,628 s on two cores beside other runs, 9 of 9 (`ci-5`) | `ci-5` | a5f2da4 |
 
 ## Status
 
