@@ -1,5 +1,5 @@
 ci-4: continuous integration after the top's balancing figure moved into the flow
-================================================================================
+=================================================================================
 
 ``.ci/run`` ran on a fresh clone of commit 5eafef9 at ``/tmp/ci-trial/main``
 with an empty ``HOME`` and ``CHECK_CORES=2``, beside the top's detailed

@@ -1,5 +1,5 @@
 ci-5: continuous integration after the top flow's changes of route-19
-====================================================================
+=====================================================================
 
 ``.ci/run`` ran on a fresh clone of commit a5f2da4 at ``/tmp/ci-trial/main``
 with an empty ``HOME`` and ``CHECK_CORES=2``, beside the top's global-route

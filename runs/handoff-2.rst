@@ -1,5 +1,5 @@
 handoff-2: hand-off views of the signed-off slice and of route-18's top
-======================================================================
+=======================================================================
 
 ``make slice-handoff NUM_THREADS=2`` ran on route-15's final database, the
 slice of signoff-7, and ``make top-handoff NUM_THREADS=4`` on route-18's,

@@ -1,5 +1,5 @@
 route-18: the top routed on the signed-off slice, and why its clock tree moved
-============================================================================
+==============================================================================
 
 Route-18 takes route-17's global route (the top on route-15's views,
 balanced to the slice's 268 ps mean clock arrival) through detailed route,

@@ -1,5 +1,5 @@
 route-19: the top's trunk judged at global route on a realistic estimate
-=======================================================================
+========================================================================
 
 Route-19 rebuilds the top from its scan chains to global route on
 route-15's views, with the changes that route-18's analysis asked for
@@ -55,6 +55,11 @@ and judged on the global route's estimate (``gr_summary.tcl`` of
      - 346.6 to 367.1 ps, mean 357.1 ps
      - 100.6 to 707.4 ps, mean 631.2 ps
      - +12.0 / -33.2 ps
+   * - D, C with each clock gate moved to its registers' centroid
+     - 356.9 to 366.9 ps
+     - 343.3 to 384.7 ps, mean 360.0 ps
+     - 100.8 to 694.9 ps, mean 625.4 ps
+     - -4.0 / -28.4 ps
 
 On the realistic estimate the trunk of variant A reads what route-18's
 extraction read (327 to 403 ps), with the west half again the later one.
@@ -111,5 +116,18 @@ What C leaves open:
 - The hold repair on C's global route (route_hold.tcl) found the worst
   slack at -33.2 ps and TNS -4,821 ps; it legalizes each new buffer, and
   had placed 283 cells in about 25 minutes when it was stopped.
+- Variant D (``runs/route-19/clock_gates_at_centroid.diff`` on commit
+  adbcd75) moves each clock gate to the centroid of its registers before
+  the taps are assigned, since the placer had left some up to 160 um away
+  (``g_column[0].u_drain``'s main gate at x 300 um, its registers at 79 to
+  298 um). The tree stage's hold repair then ends at -13.9 ps (TNS
+  -26.3 ps) instead of -22.7 ps (TNS -1,819 ps), and the global route's
+  hold repair finds 876 endpoints under its 12 ps margin against C's
+  1,247, but setup falls to -4.0 ps and the slice pins spread over 41 ps.
+  The top's registers keep their spread (576 to 688 ps before the repair),
+  most of it inside the gated skid groups, whose 352 to 356 registers
+  span 150 to 300 um of the spine (``g_column[1].u_drain``'s main gate:
+  626 to 688 ps). D is not in the flow; the skid groups' own trees are
+  the next thing to change.
 - None of the variants was routed in detail; route-18's detailed route took
   8,008 s at 12 threads.

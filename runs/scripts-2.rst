@@ -1,5 +1,5 @@
 scripts-2: the project's scripts on the first pair built for each other
-======================================================================
+=======================================================================
 
 ``make signoff-scripts NUM_THREADS=3`` and ``make ir-sum`` ran on the
 outputs of signoff-7 (the slice of route-15) and signoff-8 (the top of
