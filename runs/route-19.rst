@@ -55,6 +55,11 @@ and judged on the global route's estimate (``gr_summary.tcl`` of
      - 346.6 to 367.1 ps, mean 357.1 ps
      - 100.6 to 707.4 ps, mean 631.2 ps
      - +12.0 / -33.2 ps
+   * - E, C with leaf clusters of at most 12 sinks and 25 um
+     - 341.5 to 351.5 ps
+     - 351.0 to 377.0 ps, mean 364.3 ps
+     - 100.8 to 712.7 ps, mean 637.2 ps
+     - +10.8 / -30.9 ps
    * - D, C with each clock gate moved to its registers' centroid
      - 356.9 to 366.9 ps
      - 343.3 to 384.7 ps, mean 360.0 ps
@@ -129,5 +134,16 @@ What C leaves open:
   span 150 to 300 um of the spine (``g_column[1].u_drain``'s main gate:
   626 to 688 ps). D is not in the flow; the skid groups' own trees are
   the next thing to change.
+- Variant E asks the tree builder for leaf clusters of at most 12 sinks
+  within 25 um (``-sink_clustering_size 12 -sink_clustering_max_diameter
+  25``; it had chosen 20 to 30 sinks within 50 um, and C's worst hold path
+  ended on a 55 ps leaf). At the tree stage the registers spread over
+  86 ps (586 to 672 ps) instead of 110 ps, with hold at -16.4 ps (TNS
+  -398 ps), but the global route reads them up to 712.7 ps again and the
+  hold repair finds 1,291 endpoints under its margin, as many as C. The
+  registers move 40 ps between the tree stage's last global route and the
+  global-route stage's, over the tree stage's repair and legalization and
+  the global-route stage's slew repair; that step is not understood yet.
+  E is not in the flow.
 - None of the variants was routed in detail; route-18's detailed route took
   8,008 s at 12 threads.
