@@ -708,7 +708,7 @@ of the sign-off runs, written by ``signoff run --record``.
    * - route-19
      - adbcd75
      - top
-     - the top from its scan chains to global route with a minimum-width trunk, in three variants
+     - the top from its scan chains to global route with a minimum-width trunk, in five variants (A to E)
      - +12.0 (C, global route)
      - n/a
      - -33.2 (C, global route)

@@ -14,7 +14,7 @@ route-15's views, with the changes that route-18's analysis asked for
 - each core chain enters its slice at ``scan_in[0]`` from its scan_in pin,
   as in the RTL, and runs through the top's registers after the slice.
 
-Three variants were built side by side, each in a build folder of its own,
+Five variants were built, side by side where the cores allowed, each in a build folder of its own,
 and judged on the global route's estimate (``gr_summary.tcl`` of
 ``runs/route-19``, which reads the database of the global-route stage):
 
