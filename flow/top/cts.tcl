@@ -2,6 +2,9 @@ source $::env(FLOW_DIR)/common/openroad.tcl
 source $::env(SETTINGS)
 source $::env(FINISH_SETTINGS)
 source $::env(FLOW_DIR)/common/far_registers.tcl
+source $::env(FLOW_DIR)/top/chain_order.tcl
+source $::env(FLOW_DIR)/top/clock_gates.tcl
+source $::env(FLOW_DIR)/top/route_parasitics.tcl
 
 load_views
 read_db $::env(IN)
@@ -147,6 +150,10 @@ foreach x $column_x {
 }
 puts [format "trunk from (%.3f, %.3f) to the spine at y %.3f; %d slice pins in %d columns" \
   $centre_x $root_y $spine_y [llength $slice_pins] [llength $column_x]]
+
+# clock gates split by region (clock_gates.tcl)
+puts "split [split_clock_gates $clock_gate_span] clock gates"
+detailed_placement
 
 # sinks by column
 # Ungated registers and clock gates in the spine hang on separate taps of
@@ -436,12 +443,18 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 }
 
+# scan chains on the built tree
+order_top_chains $slice_master
+
 # repair
-# The repair keeps the placement estimates, since its new buffers have no
-# global route.
+# The repair reads the global route's parasitics for the nets it leaves
+# alone and placement estimates for those it changes. On placement
+# estimates alone the tree of route-19's variant E read hold at -111.2 ps
+# at FF and setup at -49.7 ps at SS, where its global route read -30.9 and
+# +10.8 ps.
 update_arrivals
 report_latency "before repair"
-estimate_parasitics -placement
+hold_route_parasitics
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

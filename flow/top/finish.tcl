@@ -15,6 +15,9 @@ set clock_wire_layer M7
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_slew 50
 set far_register_reach 30
+# A clock gate whose registers span more than this, in um along x, is split
+# into copies by region (clock_gates.tcl).
+set clock_gate_span 60.0
 # Trunk wires on M6 and M7 only, the trunk's layers in the plan, at double
 # spacing. On M2 to M7 (run route-6) the router's double-width M5 pieces met
 # vias in shapes that are not rectangles, and 96 of the 102 violations left
@@ -38,6 +41,13 @@ set hold_buffer_percent 40
 # 47 minutes when it was stopped. The margin stays at 12 ps, and the gap
 # is to be closed at its cause and by an ECO that can add cells.
 set route_hold_margin 12
+# The rounds of route_hold.tcl end once a new session reads hold on the
+# global route at least this slack, in ps, or after TOP_HOLD_ROUNDS
+# (top.mk).
+set route_hold_target 4
+# Hold misses left after the threshold-voltage ECO get buffers to this
+# margin, in ps, on the routed top's extraction (eco_hold.tcl).
+set eco_buffer_hold_margin 4
 set setup_margin 10
 
 # slice insertion delay

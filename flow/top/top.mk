@@ -55,7 +55,7 @@ PLACE_VIEWS := $(TOP_SLICE_VIEWS)
 endif
 PLACE_VIEW_FILES := $(foreach corner,slow typical fast,$(PLACE_VIEWS)/rsu_slice_$(corner).lib)
 $(TOP_BUILD)/%: export SLICE_VIEWS = $(abspath $(PLACE_VIEWS))
-$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
+$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
   $(TOP_BUILD)/slice/%: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
 
 $(TOP_BUILD)/%: export SETTINGS = $(FLOW_DIR)/top/settings.tcl
@@ -229,7 +229,8 @@ $(TOP_BUILD)/%: export SLICE_INSERTION := $(SLICE_INSERTION)
 .PHONY: top-cts top-global-route top-route top-eco top-final
 
 $(TOP_STAMPS)/cts: $(TOP_STAMPS)/detail_place FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/cts.tcl flow/common/far_registers.tcl $(TOP_SDC),$(SLICE_TREE_BUILT) $(SLICE_INSERTION))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/cts.tcl flow/common/far_registers.tcl \
+	  flow/top/chain_order.tcl flow/top/clock_gates.tcl flow/slice/chain_order.tcl flow/common/chains.tcl flow/top/route_parasitics.tcl $(TOP_SDC),$(SLICE_TREE_BUILT) $(SLICE_INSERTION))
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_STAMPS)/cts | $(TOP_BUILD)/3_3_detail_place.odb
 	@$(call openroad_stage,flow/top/cts.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$@,$(TOP_LOGS)/4_1_cts.log)
@@ -247,12 +248,27 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_STAMPS)/global_route | $(TOP_BUILD)/4_1
 	@$(call openroad_stage,flow/top/global_route.tcl,$(TOP_BUILD)/4_1_cts.odb,$@,$(TOP_LOGS)/5_1_global_route.log)
 	@grep -E '^(worst slack|tns)|Total .*overflow|^\[INFO GRT-0096\]' $(TOP_LOGS)/5_1_global_route.log || true
 
+# Hold is repaired in rounds, each in a session of its own that first reads
+# the last round's global route afresh (see route_hold.tcl). The last
+# round's log holds the figures of the database that is kept.
+TOP_HOLD_ROUNDS := 4
 $(TOP_STAMPS)/route_hold: $(TOP_STAMPS)/global_route FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/route_hold.tcl $(TOP_SDC))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/route_hold.tcl flow/top/route_parasitics.tcl $(TOP_SDC),$(TOP_HOLD_ROUNDS))
 
 $(TOP_BUILD)/5_1_route_hold.odb: $(TOP_STAMPS)/route_hold | $(TOP_BUILD)/5_1_global_route.odb
-	@$(call openroad_stage,flow/top/route_hold.tcl,$(TOP_BUILD)/5_1_global_route.odb,$@,$(TOP_LOGS)/5_1_route_hold.log)
-	@grep -E '^(worst slack|tns)' $(TOP_LOGS)/5_1_route_hold.log
+	@rm -f $@ $(TOP_BUILD)/5_1_route_hold_*.odb $(TOP_LOGS)/5_1_route_hold_*.log; \
+	in=$(abspath $(TOP_BUILD))/5_1_global_route.odb; \
+	for round in $$(seq 1 $(TOP_HOLD_ROUNDS)); do \
+	  out=$(abspath $(TOP_BUILD))/5_1_route_hold_$$round.odb; log=$(abspath $(TOP_LOGS))/5_1_route_hold_$$round.log; \
+	  echo "route_hold.tcl round $$round: $$in -> $$out"; \
+	  IN=$$in OUT=$$out STAGE_LOG=$$log /usr/bin/time -f '%e s elapsed, %M KB peak' -o $$log.time \
+	    $(OPENROAD) flow/top/route_hold.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  cat $$log.time; grep -E '^(worst slack|tns|hold)' $$log; \
+	  in=$$out; \
+	  if grep -q '^hold met' $$log; then break; fi; \
+	done; \
+	grep -q '^hold met' $$log || echo "hold or setup not met on the global route after $(TOP_HOLD_ROUNDS) rounds"; \
+	cp $$log $(TOP_LOGS)/5_1_route_hold.log; mv $$in $@
 
 # Detailed route runs at a pinned thread count, since its result depends on
 # it; three cores stay free for the slice's sign-off beside it.
@@ -274,20 +290,30 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco | $(TOP_BUILD)/5_2_detail_route.odb
 	@$(call openroad_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$@,$(TOP_LOGS)/5_3_eco.log)
 	@grep -E 'worst slack|rerouted|unchanged' $(TOP_LOGS)/5_3_eco.log
 
+# hold misses left after the swaps, repaired with buffers on the routed top;
+# the router runs at the detailed route's pinned thread count
+$(TOP_BUILD)/5_4_eco_hold.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_STAMPS)/eco_hold: $(TOP_STAMPS)/eco FORCE
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_hold.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
+
+$(TOP_BUILD)/5_4_eco_hold.odb: $(TOP_STAMPS)/eco_hold | $(TOP_BUILD)/5_3_eco.odb
+	@$(call openroad_stage,flow/top/eco_hold.tcl,$(TOP_BUILD)/5_3_eco.odb,$@,$(TOP_LOGS)/5_4_eco_hold.log)
+	@grep -E '^(routed|no hold|hold buffers|route violations)' $(TOP_LOGS)/5_4_eco_hold.log
+
 # fill, netlist, DEF and GDS
 # The slice's cell in the DEF is filled from the slice's own GDS.
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco FORCE
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_hold FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/final.tcl)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_3_eco.odb
-	@$(call openroad_stage,flow/common/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$@,$(TOP_LOGS)/6_1_final.log)
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_4_eco_hold.odb
+	@$(call openroad_stage,flow/common/final.tcl,$(TOP_BUILD)/5_4_eco_hold.odb,$@,$(TOP_LOGS)/6_1_final.log)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
 	@$(call gds_stream,rsu_top,$(abspath $(TOP_BUILD)/6_final.def),$(abspath $@),$(abspath $(TOP_SLICE_VIEWS)/rsu_slice.lef),$(abspath $(TOP_SLICE_GDS)),$(TOP_LOGS)/6_2_gds.log)
 
 top-global-route: $(TOP_BUILD)/5_1_route_hold.odb
 top-route: $(TOP_BUILD)/5_2_detail_route.odb
-top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco: $(TOP_BUILD)/5_4_eco_hold.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 top-final-image: $(TOP_REPORTS)/final.png
