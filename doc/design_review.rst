@@ -383,3 +383,63 @@ north rows, which lie inside the channels, the tree's capacity (eight
 branches of eight leaves of 24 registers a tap), setup at the macro inputs
 with the macros' lead (about 800 ps of slack at SS), and hold on a shift hop
 between a light branch and a heavy gate at FF, which a few hold cells close.
+
+Top tree
+--------
+
+The top's tree as the clocking section describes it after run route-20
+(clock gates copied by region, trims at each gate, taps balanced to the
+slice pins plus the slice's mean insertion, chains restitched on the tree)
+was examined the same way, from the requirements and the specification
+alone. Its figures come from route-20's global route, not from an
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``out_tready`` arrives 420 ps after the mean register arrival, but
+       the egress skid gate's eastern copy checks its enable at its own
+       clock pin, 444.5 ps at SS against 633 ps at its registers. About
+       265 ps remain for the port, 135 um west to the enable logic, the
+       gate logic and 110 um back east: -12.7 ps on route-20's global
+       route, -2.0 ps for the whole gate in signoff-8. The ingress has the
+       same structure with 40 ps more.
+     - high
+     - Open. Enable logic copied beside each gate copy, or a designed leaf
+       level below each copy that cuts the gate's lead to about 70 ps, with
+       the lead written into the port budget tables.
+     - sign-off slack at each copy's enable (route-20)
+   * - F2
+     - The registers' target is the mean slice pin arrival plus 268 ps:
+       611.6 ps at route-20's tree stage and 624.6 ps on its global route,
+       over the 595 ps limit on insertion from the port before the slices'
+       latest registers (365.3 + 314.5 = 679.8 ps) count.
+     - high
+     - Open. A trunk of about 280 ps, which the M6 and M7 trunk has not
+       reached, or the limit listed as missed.
+     - the flat clock script on a routed top
+   * - F3
+     - With route-20's pin spread and signoff-7's slice, the slices alone
+       span 93.9 ps, and 101.9 ps with the flat run's spread in a slice. A
+       group left 21 ps early by the 42 ps trim step lands 97.7 ps from the
+       slices' latest register.
+     - high
+     - Open. Column nodes trimmed to within about 3 ps, groups aimed at the
+       centre of the slices' window, and a second, smaller trim cell for a
+       residual of about 6 ps.
+     - the flat clock script on a routed top
+
+The review recomputed these and found them sound: hold between a skid
+buffer's main and skid banks, whose enables never clock both banks in one
+cycle, so trim steps cost hold cells at most; the port registers' skew,
+which the 21 ps trim residual keeps under 47.15 ps; hold at each copy's
+enable; clock-pin slew (63.8 ps at SS, about 45 ps at TT); reset, since the
+gated banks hold no control state; and the copies' test enable on
+``scan_en``. Sign-off's rtl and equiv checks pass with the copies in place.

@@ -848,29 +848,51 @@ shift-enable-fault``) moves the change to 5 ns before the edge and must fail.
 Timing repair may not swap a tree cell to another threshold: the ECO stage
 sets every tree cell back to LVT and keeps the tree out of repair.
 
-The top's tree is built by its own script. A trunk of LVT buffers runs from
-the port down the centre channel at three times the minimum width and splits
-east and west along the spine to four column nodes, each on the pin axis of a
-column of two slices, which drive the north and south slice pins directly. The
-top's registers hang on taps of the spine and column nodes, delayed by chains
-of LVT buffers to the mean slice pin arrival plus the slice's insertion delay,
-read from the slice's early slow timing view.
+The top's tree is built by its own script. A trunk of LVT ``BUFx24`` buffers,
+one at least every 110 um, runs from the port down the centre channel and
+splits east and west along the spine to four column nodes, each on the pin
+axis of a column of two slices, which drive the north and south slice pins
+directly. The trunk routes on M6 and M7 at the minimum width with twice the
+spacing: at three times the width, the global route's estimate took a third
+of the resistance that the extraction gives. The top's registers hang on taps
+of the column nodes (the ungated registers of the spine and the clock gates,
+on separate taps) and on a tap of the spine node (the registers of the
+channels). Each tap is delayed by LVT buffer stages until its registers
+reach the mean slice pin arrival plus the slice's mean register insertion,
+268 ps at SS for the signed-off slice, so that no top register is later than
+the slices' registers on average. A clock gate whose registers span more than
+60 um of the spine is copied, each copy with the gate's clock, enable and test
+enable and an equal share of its registers in x order, standing at their
+centre: a single gate's tree over 150 to 300 um of the spine spread its
+registers over 70 ps. Each gate and copy gets trim stages of its own at its
+clock pin. The tree builder makes the trees below the taps and gates. After
+the tree, the top's scan chains are stitched again as the slice's are, with
+their registers grouped by clock root and then by leaf.
 
-The top is floorplanned, placed, given its tree and routed on early views of
-the slice, written from the slice at global route: the abstract of the slice
-does not change once the slice is routed, since it bloats every routing
-layer, and the early timing views carry the slice's tree with placement
-parasitics. The top's ECO stage, its final stage, the hand-off and sign-off
-read the views of the routed slice.
+The top is floorplanned, placed, given its tree and routed on the timing
+views of the routed slice, written one corner a session from its extraction.
+Early views, written from the slice at global route, serve a top that starts
+before the slice is routed: the abstract of the slice does not change once the
+slice is routed, since it bloats every routing layer, but the early views'
+clock latency differs from the routed slice's. The top's ECO stage, its final
+stage, the hand-off and sign-off always read the views of the routed slice.
+
+The top's timing repairs after the tree read the global route's parasitics,
+written to SPEF and read back, for every net they leave alone, and placement
+estimates for the nets they change. Hold on the global route is repaired in
+rounds, each in a session of its own that first reads the last round's global
+route afresh.
 
 The ECO stage on a routed database times it on its extraction written to SPEF
 and read back once for each corner, and repairs setup, hold and slew by
-threshold-voltage swaps only, which keep every pin in place, so the routing
-stands. It adds no cell: a repair that adds cells needs a reroute, and
-rerouting the touched nets among the old wires did not converge. A miss that
-no swap can mend, a hold miss on a driver that is already the slowest flavour
-or a slew miss on a wire whose driver is already the fastest, therefore stays
-open until such a reroute exists.
+threshold-voltage swaps, which keep every pin in place, so the routing
+stands. At the slice this is the whole ECO. The top has two more stages for
+the hold misses that no swap mends. The first repairs hold with new buffers on
+a copy of the routed top without its wires, places them with every other cell
+locked, and carries the new cells and connections over to the routed
+database, where each changed net loses its wires. The second routes those
+nets in the global router's incremental mode and then in detail among the
+standing wires.
 
 Clock gates (``rsu_clock_gate``, an LVT ``ICGx1`` in the RTL, which the
 slice's tree stage sizes up and copies) gate the context register banks, the

@@ -1,9 +1,16 @@
 # Hold misses left on the routed top after the threshold-voltage ECO
-# (eco.tcl), repaired with new buffers. The misses are read on the
-# extraction of the routed database, the buffers are placed with every
-# other cell locked, the wires of each net whose pins changed are removed,
-# and the router connects those nets among the standing wires. A top with
-# no hold miss at this stage's margin is written unchanged.
+# (eco.tcl), repaired with new buffers; eco_route.tcl then routes the nets
+# that changed. The misses are read on the extraction of the routed
+# database. The repair runs on this session's copy of the top with its
+# wires removed: with the wires in place the resizer routed each net it
+# changed on the global router, whose maze routing took about a minute for
+# each new buffer on route-18's top (with the estimate's source set to
+# placement, the router unopened, opened by an incremental start or by a
+# new global route alike). The buffers are placed with every other cell
+# locked. The new cells, the new connections and the removal of the wires
+# of each changed net are then applied to a fresh copy of the routed
+# database, which is written out. A top with no hold miss at this stage's
+# margin is written unchanged.
 source $::env(FLOW_DIR)/common/openroad.tcl
 source $::env(SETTINGS)
 source $::env(FINISH_SETTINGS)
@@ -15,7 +22,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_parasitic_estimates
-set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
 # The extraction is written out and read back once for each corner, as in
@@ -24,6 +30,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(OUT)].spef
 write_spef $spef
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -31,9 +43,15 @@ foreach corner {slow fast} {
 set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 puts [format "routed: worst slack setup SS %.1f ps, hold FF %.1f ps" $setup $hold]
-if {$hold >= 0} {
+
+proc routed_copy {} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $::env(IN)
+  return $copy
+}
+if {$hold >= $eco_buffer_hold_margin} {
   puts "no hold miss, written without new cells"
-  write_db $::env(OUT)
+  odb::write_db [routed_copy] $::env(OUT)
   exit
 }
 
@@ -43,69 +61,115 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+proc pin_list {net} {
+  return [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [pin_list $net]
+}
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The repair runs without the router's incremental mode: with it open, on
-# the routes read back from a detailed route, each new buffer sent the
-# router into its overflow iterations (route-18's top: no pass of the
-# repair ended in 30 minutes). The changed nets are found by their pins
-# and routed again below.
 repair_timing -hold -hold_margin $eco_buffer_hold_margin
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+puts [format "after the repair, on the extraction and placement estimates: worst slack setup SS %.1f ps, hold FF %.1f ps" $setup $hold]
 
-# Each net whose pins changed loses its wires and is routed again.
-set touched 0
+# the edits, applied to the routed database
+set copy [routed_copy]
+set copy_block [[$copy getChip] getBlock]
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set copy_inst [$copy_block findInst $name]
+  if {$copy_inst eq "NULL"} {
+    set copy_inst [odb::dbInst_create $copy_block [$copy findMaster $master] $name]
     incr added
+  } elseif {[[$copy_inst getMaster] getName] ne $master} {
+    $copy_inst swapMaster [$copy findMaster $master]
+    incr resized
+  }
+  lassign [$inst getLocation] x y
+  $copy_inst setOrient [$inst getOrient]
+  $copy_inst setLocation $x $y
+  $copy_inst setPlacementStatus [$inst getPlacementStatus]
+}
+foreach copy_inst [$copy_block getInsts] {
+  if {[$block findInst [$copy_inst getName]] eq "NULL"} {
+    utl::error FLW 63 "the repair removed [$copy_inst getName], which this stage does not carry over"
   }
 }
+set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set copy_net [$copy_block findNet $name]
+  if {$copy_net eq "NULL"} {
+    set copy_net [odb::dbNet_create $copy_block $name]
+    $copy_net setSigType [$net getSigType]
+  }
+  set pins [pin_list $net]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set copy_iterm [[$copy_block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+    if {[$copy_iterm getNet] ne $copy_net} {
+      $copy_iterm disconnect
+      $copy_iterm connect $copy_net
     }
-    incr touched
+  }
+  foreach bterm [$net getBTerms] {
+    set copy_bterm [$copy_block findBTerm [$bterm getName]]
+    if {[$copy_bterm getNet] ne $copy_net} {
+      $copy_bterm disconnect
+      $copy_bterm connect $copy_net
+    }
+  }
+  incr touched
+}
+# Every net whose pins changed lost or gained a pin above; each of them, and
+# each net on a resized cell, is routed again.
+set rerouted 0
+foreach copy_net [$copy_block getNets] {
+  set net [$block findNet [$copy_net getName]]
+  set again [expr {$net eq "NULL" || ![dict exists $pins_before [$net getName]]
+    || [dict get $pins_before [$net getName]] ne [pin_list $net]}]
+  foreach iterm [$copy_net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $cells_before [$inst getName]]
+        && [dict get $cells_before [$inst getName]] ne [[$inst getMaster] getName]} {
+      set again 1
+    }
+  }
+  if {$again} {
+    if {[$copy_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$copy_net getWire]
+    }
+    incr rerouted
   }
 }
-puts "hold buffers added: $added; nets rerouted: $touched"
-# A new global route gives every net its guides; the detailed router keeps
-# the standing wires and routes the nets that have none.
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_hold.rpt
-detailed_route -droute_end_iter $route_iterations -verbose 1 \
-  -output_drc $report_dir/eco_hold_drc.rpt -drc_report_iter_step 8
-
-set violations 0
-if {[file exists $report_dir/eco_hold_drc.rpt]} {
-  set file [open $report_dir/eco_hold_drc.rpt r]
-  set violations [regexp -all -line {^violation type} [read $file]]
-  close $file
+foreach copy_net [$copy_block getNets] {
+  if {[llength [$copy_net getITerms]] == 0 && [llength [$copy_net getBTerms]] == 0} {
+    odb::dbNet_destroy $copy_net
+  }
 }
-puts "route violations $violations"
-write_db $::env(OUT)
+puts "cells added: $added; cells resized: $resized; nets changed: $touched; nets to route again: $rerouted"
+odb::write_db $copy $::env(OUT)

@@ -55,7 +55,7 @@ PLACE_VIEWS := $(TOP_SLICE_VIEWS)
 endif
 PLACE_VIEW_FILES := $(foreach corner,slow typical fast,$(PLACE_VIEWS)/rsu_slice_$(corner).lib)
 $(TOP_BUILD)/%: export SLICE_VIEWS = $(abspath $(PLACE_VIEWS))
-$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
+$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
   $(TOP_BUILD)/slice/%: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
 
 $(TOP_BUILD)/%: export SETTINGS = $(FLOW_DIR)/top/settings.tcl
@@ -290,30 +290,38 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco | $(TOP_BUILD)/5_2_detail_route.odb
 	@$(call openroad_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$@,$(TOP_LOGS)/5_3_eco.log)
 	@grep -E 'worst slack|rerouted|unchanged' $(TOP_LOGS)/5_3_eco.log
 
-# hold misses left after the swaps, repaired with buffers on the routed top;
-# the router runs at the detailed route's pinned thread count
-$(TOP_BUILD)/5_4_eco_hold.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
+# hold misses left after the swaps, repaired with buffers on the routed top,
+# and the changed nets routed again; the router runs at the detailed
+# route's pinned thread count
 $(TOP_STAMPS)/eco_hold: $(TOP_STAMPS)/eco FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_hold.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_hold.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/5_4_eco_hold.odb: $(TOP_STAMPS)/eco_hold | $(TOP_BUILD)/5_3_eco.odb
 	@$(call openroad_stage,flow/top/eco_hold.tcl,$(TOP_BUILD)/5_3_eco.odb,$@,$(TOP_LOGS)/5_4_eco_hold.log)
-	@grep -E '^(routed|no hold|hold buffers|route violations)' $(TOP_LOGS)/5_4_eco_hold.log
+	@grep -E '^(routed|after the repair|no hold|cells added)' $(TOP_LOGS)/5_4_eco_hold.log
+
+$(TOP_BUILD)/5_5_eco_route.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_STAMPS)/eco_route: $(TOP_STAMPS)/eco_hold FORCE
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_route.tcl,$(TOP_ROUTE_THREADS))
+
+$(TOP_BUILD)/5_5_eco_route.odb: $(TOP_STAMPS)/eco_route | $(TOP_BUILD)/5_4_eco_hold.odb
+	@$(call openroad_stage,flow/top/eco_route.tcl,$(TOP_BUILD)/5_4_eco_hold.odb,$@,$(TOP_LOGS)/5_5_eco_route.log)
+	@grep -E '^(nets without wires|nothing to route|route violations)' $(TOP_LOGS)/5_5_eco_route.log
 
 # fill, netlist, DEF and GDS
 # The slice's cell in the DEF is filled from the slice's own GDS.
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_hold FORCE
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_route FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/final.tcl)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_4_eco_hold.odb
-	@$(call openroad_stage,flow/common/final.tcl,$(TOP_BUILD)/5_4_eco_hold.odb,$@,$(TOP_LOGS)/6_1_final.log)
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_5_eco_route.odb
+	@$(call openroad_stage,flow/common/final.tcl,$(TOP_BUILD)/5_5_eco_route.odb,$@,$(TOP_LOGS)/6_1_final.log)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
 	@$(call gds_stream,rsu_top,$(abspath $(TOP_BUILD)/6_final.def),$(abspath $@),$(abspath $(TOP_SLICE_VIEWS)/rsu_slice.lef),$(abspath $(TOP_SLICE_GDS)),$(TOP_LOGS)/6_2_gds.log)
 
 top-global-route: $(TOP_BUILD)/5_1_route_hold.odb
 top-route: $(TOP_BUILD)/5_2_detail_route.odb
-top-eco: $(TOP_BUILD)/5_4_eco_hold.odb
+top-eco: $(TOP_BUILD)/5_5_eco_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 top-final-image: $(TOP_REPORTS)/final.png
