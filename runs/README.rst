@@ -738,3 +738,25 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - slice read back +10.74 ps and +2.01 ps
      - `handoff-2 <handoff-2.rst>`__
+   * - route-20
+     - 117f6e6
+     - top
+     - the top rebuilt from its tree with chains on the tree, clock gates split by region and hold repaired on a fixed global route, routed and finished
+     - -6.7 (ECO extraction)
+     - -6.7
+     - +2.7 (ECO extraction)
+     - none
+     - 0 after 14 passes, 9,753 s at 12 threads
+     - port registers within 9.8 ps of their mean on the global route; scan shift passes
+     - `route-20 <route-20.rst>`__
+   * - ci-6
+     - 117f6e6
+     - both
+     - continuous-integration trial on a clean clone, two cores beside route-20's detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,355 s, 9 of 9 steps pass
+     - `ci-6 <ci-6.rst>`__

@@ -112,6 +112,20 @@ The port registers, which signoff-8 read 55.9 ps from their mean (limit
 ``signoff run --only rtl,equiv`` on G's global route, with the split gates
 and the reordered chains, passes both (6 of 6 items each, 52 s and 72 s).
 
+The scan shift simulation (``scripts/scan_shift.sh``, slice of route-15,
+top of G's global route after the rounds, ``TOP_DB`` set to it) shifts
+every chain end to end with the new order, the top's chains through their
+slices:
+
+.. code-block:: text
+
+   rsu_top: build 1130 s
+   chain 0: 10811 registers, inverted 1, 11006 bits checked, 0 mismatches
+   ...
+   chain 8: 61 registers, inverted 1, 43256 bits checked, 0 mismatches
+   scan_en: 5 changes, closest clock edge 10.000 ns after a change, 0 edges within 9.430 ns
+   SCAN PASS
+
 The one setup miss, -12.7 ps, is the clock-gating check of the egress
 skid gate's eastern copy: ``out_tready`` (input delay 420 ps after the
 mean register arrival, the drain budget of the specification) runs 135 um
@@ -120,3 +134,74 @@ west to the enable logic, which the placer put at x 665 to 672 um, and
 444.5 ps at SS against 633 ps at the registers. The repair found no move
 for it ("Unable to repair all setup violations"); the whole gate of
 signoff-8 missed on the same path by 2.0 ps.
+
+The ECO stages, tried on route-18's routed top
+----------------------------------------------
+
+The two new ECO stages were first run on route-18's ECO database
+(``5_3_eco.odb``, hold -66.3 ps at FF on its extraction), at 3 threads
+beside the detailed route below.
+
+Run with the global router open in its session, the hold repair sampled
+in ``GlobalRouter::updateDirtyRoutes`` and the router's maze routing for
+every new buffer, about one buffer a minute, whether the router had been
+opened by an incremental start, by clearing its guides or by a new global
+route, and also with ``est::set_parasitics_src placement``. With the
+router never opened and the wires removed from the session's copy, the
+stage ran in 203 s:
+
+.. code-block:: text
+
+   routed: worst slack setup SS -38.7 ps, hold FF -66.3 ps
+   [INFO RSZ-0046] Found 920 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1501 hold buffers.
+   after the repair, on the extraction and placement estimates: worst slack setup SS -38.7 ps, hold FF 4.0 ps
+   cells added: 1797; cells resized: 0; nets changed: 3542; nets to route again: 3542
+
+A new global route of the whole routed top for the changed nets ran its
+congestion iterations for over 13 minutes and was stopped; the
+incremental mode, with each changed net marked by taking one pin off and
+back on, routed them globally within three minutes. The detailed router
+then ran a full first pass over the die: 1,571 violations at 10% after
+about 9 minutes at 3 threads, against 3,224 at 10% in the full route
+below. That trial was stopped there, to free its cores, so whether the
+changed nets route clean and how long the stage takes at 12 threads is
+not known yet.
+
+Detailed route, ECO and final
+-----------------------------
+
+G was routed, given its ECO and finished stage by stage with the flow's
+scripts and settings, run by hand on G's build folder, because a ``make``
+call after the change of ``flow/top/finish.tcl`` would have built G's tree
+stage again (the stages hash their inputs):
+
+.. code-block:: text
+
+   detail_route.tcl  5_1_route_hold.odb -> 5_2_detail_route.odb   12 threads   9,753 s, 20.9 GB peak
+   eco.tcl           5_2 -> 5_3_eco.odb                              126 s
+   eco_hold.tcl      5_3 -> 5_4_eco_hold.odb                          99 s
+   eco_route.tcl     5_4 -> 5_5_eco_route.odb                         19 s
+   final.tcl         5_5 -> 6_final.odb                               82 s
+   def2stream        6_final.def -> 6_final.gds                       30 s
+
+Violations after each pass of the detailed route: 25,980, 2,936, 2,282,
+168, 33, 8, 8, then 1 for six passes and 0 after the fourteenth
+(route-18: 26,562, 3,031, 2,296, 190, and 0 after twelve).
+
+The ECO stage's extraction:
+
+.. code-block:: text
+
+   routed: worst slack setup SS -6.7 ps, hold FF 0.4 ps
+   threshold-voltage swaps for hold: 1
+   after the ECO: worst slack setup SS -6.7 ps, hold FF 2.7 ps
+
+No hold miss was left, so the new hold stage wrote the top unchanged and
+the route stage found no net without wires. The setup miss is the
+clock-gating check of the egress skid gate's eastern copy, -6.7 ps against
+-12.7 ps on the global route, with the next endpoints at +3.0 ps (a drain
+gate copy of column 1) and +11.3 ps.
+
+The routed top without its M8 and M9 straps is
+``runs/pictures/top_final_route-20.png``.

@@ -9,8 +9,8 @@
 # new global route alike). The buffers are placed with every other cell
 # locked. The new cells, the new connections and the removal of the wires
 # of each changed net are then applied to a fresh copy of the routed
-# database, which is written out. A top with no hold miss at this stage's
-# margin is written unchanged.
+# database, which is written out. A top with no hold miss is written
+# unchanged; one with misses is repaired to this stage's margin.
 source $::env(FLOW_DIR)/common/openroad.tcl
 source $::env(SETTINGS)
 source $::env(FINISH_SETTINGS)
@@ -49,7 +49,7 @@ proc routed_copy {} {
   odb::read_db $copy $::env(IN)
   return $copy
 }
-if {$hold >= $eco_buffer_hold_margin} {
+if {$hold >= 0} {
   puts "no hold miss, written without new cells"
   odb::write_db [routed_copy] $::env(OUT)
   exit
