@@ -415,7 +415,9 @@ extraction.
      - Open. Enable logic copied beside each gate copy, or a designed leaf
        level below each copy that cuts the gate's lead to about 70 ps, with
        the lead written into the port budget tables.
-     - sign-off slack at each copy's enable (route-20)
+     - run signoff-9 reads this check at +4.8 ps at SS and a drain gate
+       copy's, from a slice output, at +3.0 ps, the worst setup of the top;
+       the flow's own extraction read -6.7 ps
    * - F2
      - The registers' target is the mean slice pin arrival plus 268 ps:
        611.6 ps at route-20's tree stage and 624.6 ps on its global route,

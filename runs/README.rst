@@ -760,3 +760,25 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - 3,355 s, 9 of 9 steps pass
      - `ci-6 <ci-6.rst>`__
+   * - signoff-9
+     - 1be9d5b
+     - top
+     - full sign-off of route-20's top on route-15's slice views
+     - +3.0 (SS)
+     - 0
+     - +2.7 (FF)
+     - n/a
+     - DRC not ended at this commit
+     - 26 checks pass, 3 N/A
+     - `signoff-9 <signoff-9.rst>`__
+   * - scripts-3
+     - 1be9d5b
+     - both
+     - the project's flat scripts on signoff-7's slice and signoff-9's top
+     - -26.2 (flat, func SS)
+     - -108.4
+     - +1.8 (flat, FF)
+     - n/a
+     - n/a
+     - insertion from the port 691.0 ps, chip-wide skew 125.8 ps at SS
+     - `scripts-3 <scripts-3.rst>`__

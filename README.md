@@ -11,7 +11,7 @@ the slice `rsu_slice` is hardened once and placed eight times in the top
 
 ![routed slice](runs/pictures/slice_final_route-15.png)
 
-The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-18` (without its M8 and M9 straps) in [runs/pictures/top_final_route-18.png](runs/pictures/top_final_route-18.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-20` (without its M8 and M9 straps) in [runs/pictures/top_final_route-20.png](runs/pictures/top_final_route-20.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
@@ -39,14 +39,16 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | slice utilization | 54% | 55.72% | `route-11` | 105059d |
 | SLVT share | at most 32% | slice 7.1%, top 4.3% | `scripts-2` | adbcd75 |
 | full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff-7` | ea18b08 |
-| top trunk to the slice pins, at SS | 330 ps | 327 to 403 ps extracted (route-18); 347 to 367 ps on the global route of the current flow (route-19 C) | `route-18`, `route-19` | 78142e2, adbcd75 |
-| top setup and hold, extracted, sign-off | not negative | setup -2.0 ps, output -12.2 ps; hold -66.3 ps at FF at 267 endpoints | `signoff-8` | 5eafef9 |
-| full `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL: 24 pass (ir, drc, lvs, levels among them); slack, clocks, electrical, equiv and rtl fail | `signoff-8` | 5eafef9 |
+| top trunk to the slice pins, at SS | 330 ps | about 338 to 347 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script on route-20); 348.2 to 365.3 ps on the global route | `scripts-3`, `route-20` | 1be9d5b, 117f6e6 |
+| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 9.8 ps on the global route (route-20) | `route-20` | 117f6e6 |
+| top setup and hold, extracted, sign-off | not negative | +3.0 ps at SS (a gate copy's enable), +2.7 ps at FF | `signoff-9` | 1be9d5b |
+| top detailed route | no violation | 0 after 14 passes, 9,753 s at 12 threads | `route-20` | 117f6e6 |
+| full `signoff run`, top | SIGNOFF PASS | 26 checks pass and 3 are N/A, slack, clocks, electrical, equiv, rtl, ir and lvs among them; its DRC had not ended at this commit | `signoff-9` | 1be9d5b |
 | top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-8` | 5eafef9 |
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `scripts-2` | adbcd75 |
-| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 747.1 ps, 206.1 ps, -20.9 ps, -66.3 ps | `scripts-2` | adbcd75 |
+| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 691.0 ps, 125.8 ps chip-wide (84.8 ps in a slice), setup -26.2 ps, hold FLATHOLD | `scripts-3` | 1be9d5b |
 | die power, virus run (estimate) | | 571.33 mW (714.16 mW at 1.25 times) | `signoff-8` | 5eafef9 |
-| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,628 s on two cores beside other runs, 9 of 9 (`ci-5`) | `ci-5` | a5f2da4 |
+| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,355 s on two cores beside a detailed route, 9 of 9 (`ci-6`) | `ci-6` | 117f6e6 |
 
 ## Status
 
@@ -56,33 +58,35 @@ synthesis without state machine recoding, which the rtl check needed
 (experiment rtl-1), with a wider slew margin at global route, which
 cleared electrical, and with ECO hold swaps on launching registers.
 
-**The top is not signed off.** Route-18 routed it on route-15's views with
-no router violation, and its sign-off run signoff-8 passes 24 checks, among
-them ir (1.42% and 1.55% on the 6 um mesh), drc, lvs and levels, and fails
-slack (hold -66.3 ps at FF), clocks, electrical, equiv and rtl. The routed
-trunk came out about 70 to 140 ps slower than the global-route estimate that the
-hold repair used, because the estimate took a third of the resistance for
-the three-times-wide trunk and the trunk buffers were SLVT during the
-repair; the equiv and rtl misses come from a scan order that rewired the
-slices' `scan_in[0]` pins. The flow now keeps the trunk at minimum width,
-keeps the tree out of the repair, measures the tree stage's arrivals on a
-global route and enters each slice first in its chain (run route-19, to
-global route only): rtl and equiv pass there, the tree stage and the global
-route agree, and the top's own registers still spread over 110 ps. The
-summed IR of the real pair passes (1.45% at 1.25 times), and the flat
-scripts fail on insertion from the port (747 ps), skew (206 ps chip-wide)
-and the top's timing (run scripts-2). `make signoff` has not run end to end
-in one invocation. Every miss stands in [signoff/pending](signoff/pending)
-with its figure and run.
+**The top passes every check of its sign-off run that has ended:** run
+signoff-9 on route-20 (commit 1be9d5b) passes 26 checks, slack, clocks,
+electrical, equiv, rtl, ir and lvs among them, with setup +3.0 ps at SS and
+hold +2.7 ps at FF; its DRC, about 90 minutes of the run, had not ended when
+this was written, so the top is not signed off yet. Route-20 rebuilt the top's tree on route-15's
+slice views: skid clock gates copied by region, which brought the port
+registers within 9.8 ps of their mean on the global route, the top's scan
+chains restitched on the tree, and hold repaired on the global route with
+its parasitics held fixed. The detailed route is clean, and the ECO found
+no hold miss. The margins are thin at the clock-gating checks of two gate
+copies (+3.0 and +4.8 ps at SS), for the reason that finding F1 of the
+design review gives.
+
+**The design is not signed off as a whole.** The project's flat scripts on
+the pair of route-15 and route-20 (run scripts-3) miss insertion from the
+port (691.0 ps against 595 ps), skew (84.8 ps in a slice against 80 ps,
+125.8 ps chip-wide against 100 ps) and flat setup (-26.2 ps at SS, the
+egress gate copy's enable against the port budget counted from the mean of
+all registers). `make signoff` has not run end to end in one invocation.
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+run.
 
 The hand-off views (`make handoff`), the virus activity (`make
 virus-activity`), the integration notes ([doc/integration.rst](doc/integration.rst)),
 the virus summary ([doc/virus.rst](doc/virus.rst)) and the hot-spot note
 are in place and were built or drawn from the layouts that their records
 name: the slice's views and figures come from route-15, the top's IR,
-virus and clock figures from route-18, which is not signed off, and the
-top's hand-off views were not rebuilt from it. No release has been made,
-since the top is not signed off.
+virus and clock figures and its hand-off views (handoff-2) from route-18.
+None of them was rebuilt from route-20. No release has been made.
 
 ## Tools and tests
 
