@@ -67,3 +67,12 @@ gate copy of column 1 from slice 2's output (+3.0 ps) and the egress skid
 gate's eastern copy from ``out_tready`` (+4.8 ps), which the flow's ECO
 stage read at -6.7 ps on its own extraction. That check stands, thin, as
 finding F1 of the design review describes.
+
+Sign-off counts the port budget from ``drain_data[1201]``, whose clock
+arrives at 602.6 ps at SS, the register it takes for the mean arrival on
+its extraction. The flow's ECO stage, which reads the constraints before its
+extraction, counted the same budget from 614.2 ps, which accounts for the
+11.5 ps between its -6.7 ps and sign-off's +4.8 ps on this check. Reading
+the constraints again after the extraction should remove that gap, which
+was not tried: the ECO script is shared with the slice, whose signed-off
+build hashes it.
