@@ -782,3 +782,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - insertion from the port 691.0 ps, chip-wide skew 125.8 ps at SS
      - `scripts-3 <scripts-3.rst>`__
+   * - handoff-3
+     - d6e7aa4
+     - top
+     - hand-off views of route-20's top
+     - +3.04 (read back)
+     - n/a
+     - +2.71 (read back)
+     - n/a
+     - n/a
+     - equal to signoff-9's timing
+     - `handoff-3 <handoff-3.rst>`__

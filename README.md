@@ -84,9 +84,10 @@ The hand-off views (`make handoff`), the virus activity (`make
 virus-activity`), the integration notes ([doc/integration.rst](doc/integration.rst)),
 the virus summary ([doc/virus.rst](doc/virus.rst)) and the hot-spot note
 are in place and were built or drawn from the layouts that their records
-name: the slice's views and figures come from route-15, the top's IR,
-virus and clock figures and its hand-off views (handoff-2) from route-18.
-None of them was rebuilt from route-20. No release has been made.
+name: the slice's views and figures come from route-15, the top's hand-off
+views from route-20 (handoff-3, whose read-back timing equals signoff-9's),
+and the top's IR maps, virus summary and the figures in the integration
+notes still from route-18. No release has been made.
 
 ## Tools and tests
 
