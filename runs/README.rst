@@ -768,8 +768,8 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - +2.7 (FF)
      - n/a
-     - DRC not ended at this commit
-     - 26 checks pass, 3 N/A
+     - no judged marker
+     - SIGNOFF PASS, 29 checks
      - `signoff-9 <signoff-9.rst>`__
    * - scripts-3
      - 1be9d5b

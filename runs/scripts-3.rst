@@ -46,4 +46,18 @@ The flat setup miss is the clock-gating check that signoff-9 reads at
 every register of the chip, which the slices' later registers raise. The
 next misses, -17.3 to -13.1 ps, run from the ``scan_in`` ports to
 registers of the slices' ingress skid buffers in func mode. The summed IR
-check was not run on this pair.
+check ran after signoff-9 had ended (below).
+
+Once signoff-9 had ended, ``make ir-sum IR_SUM_ARGS="--slice-run signoff-7
+--top-run signoff-9"`` summed the two levels' drops (42 s):
+
+.. code-block:: text
+
+   VDD top 6.95 mV  slice 2.53 mV  sum 8.12 mV (1.16%), 10.15 mV (1.45%) at 1.25 times  limit 2.4% (3.0% at 1.25 times)  PASS
+   VDD   worst clock cell u_slice4/clock_macro_15759 8.11 mV (1.16%), 10.14 mV (1.45%) at 1.25 times  limit 2.0% (2.5% at 1.25 times)  PASS
+   VSS top 6.62 mV  slice 2.59 mV  sum 8.08 mV (1.15%), 10.10 mV (1.44%) at 1.25 times  limit 2.4% (3.0% at 1.25 times)  PASS
+   VSS   worst clock cell u_slice7/clock_macro_quarter_15764 8.08 mV (1.15%), 10.10 mV (1.44%) at 1.25 times  limit 2.0% (2.5% at 1.25 times)  PASS
+   IR-SUM PASS
+
+The maps are ``runs/pictures/top_ir_sum_VDD_signoff-7_signoff-9_125.png``
+and ``..._VSS_...``.

@@ -7,8 +7,11 @@ SIGNOFF PASS), from the checkout of commit 1be9d5b, whose pending list
 holds no top row. A first start, with a row for the setup miss that the
 flow's ECO extraction read, was stopped once its slack check had reported
 that nothing failed under that row; the row was removed and the run
-started again. The ir check reads 1.42% on VDD and 1.55% on VSS, as
-signoff-8 did on the same grid.
+started again. The run took about 5,300 s, most of it in DRC (5,170 s on
+697 of the die's 3,483 windows; its 820,535 markers lie in 18 rules that stock
+blocks break too, which sign-off does not judge). The ir
+check reads 1.42% on VDD and 1.55% on VSS, as signoff-8 did on the same
+grid, and the die's virus power is 571.64 mW.
 
 .. code-block:: text
 
@@ -41,7 +44,12 @@ signoff-8 did on the same grid.
    PASS  routing      6 of 6 items passed, 1475 s
    PASS  ir           2 of 2 items passed, 1678 s
    PASS  lvs          7 of 7 items passed, 1849 s
-   (DRC running, 324 of 697 windows done after about 56 minutes)
+   PASS  drc          3 of 3 items passed, 5170 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rsu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Timing as sign-off reads it (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``, the smallest slack of each; shift reads the same):

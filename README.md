@@ -43,11 +43,11 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 9.8 ps on the global route (route-20) | `route-20` | 117f6e6 |
 | top setup and hold, extracted, sign-off | not negative | +3.0 ps at SS (a gate copy's enable), +2.7 ps at FF | `signoff-9` | 1be9d5b |
 | top detailed route | no violation | 0 after 14 passes, 9,753 s at 12 threads | `route-20` | 117f6e6 |
-| full `signoff run`, top | SIGNOFF PASS | 26 checks pass and 3 are N/A, slack, clocks, electrical, equiv, rtl, ir and lvs among them; its DRC had not ended at this commit | `signoff-9` | 1be9d5b |
-| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-8` | 5eafef9 |
-| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `scripts-2` | adbcd75 |
-| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 691.0 ps, 125.8 ps chip-wide (84.8 ps in a slice), setup -26.2 ps, hold FLATHOLD | `scripts-3` | 1be9d5b |
-| die power, virus run (estimate) | | 571.33 mW (714.16 mW at 1.25 times) | `signoff-8` | 5eafef9 |
+| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A) | `signoff-9` | 1be9d5b |
+| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-9` | 1be9d5b |
+| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `scripts-3` | 1be9d5b |
+| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 691.0 ps, 125.8 ps chip-wide (84.8 ps in a slice), setup -26.2 ps, hold +1.8 ps | `scripts-3` | 1be9d5b |
+| die power, virus run (estimate) | | 571.64 mW | `signoff-9` | 1be9d5b |
 | continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,355 s on two cores beside a detailed route, 9 of 9 (`ci-6`) | `ci-6` | 117f6e6 |
 
 ## Status
@@ -58,11 +58,10 @@ synthesis without state machine recoding, which the rtl check needed
 (experiment rtl-1), with a wider slew margin at global route, which
 cleared electrical, and with ECO hold swaps on launching registers.
 
-**The top passes every check of its sign-off run that has ended:** run
-signoff-9 on route-20 (commit 1be9d5b) passes 26 checks, slack, clocks,
-electrical, equiv, rtl, ir and lvs among them, with setup +3.0 ps at SS and
-hold +2.7 ps at FF; its DRC, about 90 minutes of the run, had not ended when
-this was written, so the top is not signed off yet. Route-20 rebuilt the top's tree on route-15's
+**The top is signed off at its own level:** run signoff-9 on route-20
+(commit 1be9d5b) says SIGNOFF PASS with 29 checks, DRC, LVS, ir and the
+levels check among them, with setup +3.0 ps at SS and hold +2.7 ps at FF.
+Route-20 rebuilt the top's tree on route-15's
 slice views: skid clock gates copied by region, which brought the port
 registers within 9.8 ps of their mean on the global route, the top's scan
 chains restitched on the tree, and hold repaired on the global route with
@@ -86,7 +85,8 @@ the virus summary ([doc/virus.rst](doc/virus.rst)) and the hot-spot note
 are in place and were built or drawn from the layouts that their records
 name: the slice's views and figures come from route-15, the top's hand-off
 views from route-20 (handoff-3, whose read-back timing equals signoff-9's),
-and the top's IR maps, virus summary and the figures in the integration
+the summed IR maps from signoff-7 and signoff-9 (run scripts-3), and the
+top's own IR maps, the virus summary and the figures in the integration
 notes still from route-18. No release has been made.
 
 ## Tools and tests
