@@ -93,12 +93,12 @@ south macro pair (at 118.4, 121.0 um), at 3.24 mV (0.46%).
 Top
 ---
 
-**Slice current points (signoff-4, signoff-8).** Sign-off's ``ir``
-at the top feeds each slice as one current, so its worst node is the point
-where a slice takes in its current. On route-9's top, with M8 and M9 every
-8 um a rail and 576 bump source points a rail, it was 21.2 mV (3.03%) on
-VDD at ``u_slice7`` in the south-east corner and 18.0 mV (2.56%) on VSS at
-``u_slice0`` in the north-west corner.
+**Slice current points (signoff-4, signoff-8, signoff-9).** Sign-off's
+``ir`` at the top feeds each slice as one current, so its worst node is the
+point where a slice takes in its current. On route-9's top, with M8 and M9
+every 8 um a rail and 576 bump source points a rail, it was 21.2 mV (3.03%)
+on VDD at ``u_slice7`` in the south-east corner and 18.0 mV (2.56%) on VSS
+at ``u_slice0`` in the north-west corner.
 On the same layout, M8 and M9 every 6 um a rail (experiment grid-2) read
 13.5 mV (1.93%) on VDD at ``u_slice5`` and 14.7 mV (2.11%) on VSS at
 ``u_slice0``. The gain comes from three places: more straps a rail, more
@@ -110,38 +110,49 @@ its ``ir`` check passes in run signoff-8 with 12.40 mV (1.77%) on VDD at
 ``u_slice5``, in the south row east of the die's centre, and 13.55 mV
 (1.94%) on VSS at ``u_slice0``. Sign-off reports these as 1.42% and
 1.55% at virus power, against the top's 1.8%, where signoff-4's 8 um
-mesh read 2.42% and 2.05%. Signoff-8 fails on other
-checks, so the top is not signed off.
+mesh read 2.42% and 2.05%. Route-20 rebuilt the top from its clock tree on
+the same floorplan and grid, and its ``ir`` check in run signoff-9 reads
+the same: 12.40 mV (1.77%) on VDD at ``u_slice5`` and 13.55 mV (1.94%) on
+VSS at ``u_slice0``, or 1.42% and 1.55% at virus power. Signoff-9 ends
+SIGNOFF PASS, so these are the figures of the signed-off top.
 
-**Channels between the slice columns (signoff-4, signoff-8).** Next to the slices,
-the vertical channels between the columns carry about half of the slices'
-drop. The worst clock cell of the top, ``clkbuf_leaf_5_clock_tap_channel``
-(at 400.9, 324.0 um in the middle channel of the north row), read 14.8 mV
+**Channels between the slice columns (signoff-4, signoff-8, signoff-9).**
+Next to the slices, the vertical channels between the columns carry about
+half of the slices' drop. The worst clock cell of the top,
+``clkbuf_leaf_5_clock_tap_channel`` (at 400.9, 324.0 um in the middle
+channel of the north row), read 14.8 mV
 (2.12%) on VDD and 10.7 mV (1.52%) on VSS on the 8 um mesh, and 12.6 mV
 (1.79%) and 8.66 mV (1.24%) on the 6 um mesh of grid-2. On route-18's
 6 um mesh the channel's tap buffer, ``clock_tap_channel`` (at 400.1,
 324.3 um), is still the top's worst clock cell, at 8.56 mV (1.22%) on VDD
 and 7.62 mV (1.09%) on VSS (the top's own drop of run signoff-8, as the
-summed check reads it).
+summed check reads it). On route-20's top the worst clock cells of the
+top's own drop are ringed at the same place in the maps, in the middle
+channel of the north row: the clock buffer ``clock_spine_1`` on VDD, at
+8.58 mV (1.23%), and ``clock_tap_channel`` on VSS, at 8.22 mV (1.17%),
+against 2.5% (the top's own drop of run signoff-9, as the summed check of
+run scripts-3 reads it).
 
 
 Sum of both levels
 ------------------
 
-Signed-off slice in route-18's top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Signed-off slice in the signed-off top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The summed check on the slice of run signoff-7 and the top of run
-signoff-8 is the first on a routed pair built for each other. The top
-counts each slice at the 70.66 mW of the slice's own run, and it carries
-the 6 um mesh of experiment grid-2. At 1.25 times virus power the sum
-reads 10.15 mV (1.45%) on VDD and 10.10 mV (1.44%) on VSS, against 3.0%.
-The worst clock cells are ``u_slice4/clock_macro_15759`` at 10.14 mV
-(1.45%) on VDD and ``u_slice7/clock_macro_quarter_15764`` at 10.10 mV
-(1.44%) on VSS, against 2.5%. The script lists the five worst places of
-each rail, at least 10 um apart.
+Run scripts-3 sums the slice of run signoff-7 and route-20's top of run
+signoff-9, both of which end SIGNOFF PASS. The top counts each slice at the
+70.66 mW of the slice's own run, and it carries the 6 um mesh of experiment
+grid-2. At 1.25 times virus power the sum reads 10.15 mV (1.45%) on VDD and
+10.10 mV (1.44%) on VSS, against 3.0%. The worst clock cells are
+``u_slice4/clock_macro_15759`` at 10.14 mV (1.45%) on VDD and
+``u_slice7/clock_macro_quarter_15764`` at 10.10 mV (1.44%) on VSS, against
+2.5%. The script lists the five worst places of each rail, at least 10 um
+apart. The first sum on a routed pair built for each other, on route-18's
+top (run signoff-8), read the same drop at each of these places. The two
+tops share their grid and count the slices at the same power.
 
-.. list-table:: hot spots of the sum at 1.25 times virus power (signoff-7 and signoff-8)
+.. list-table:: hot spots of the sum at 1.25 times virus power (signoff-7 and signoff-9, run scripts-3)
    :header-rows: 1
 
    * - rail
@@ -166,7 +177,7 @@ each rail, at least 10 um apart.
      - 3.16
      - 10.13 mV (1.45%)
    * - VDD
-     - 791.4, 8.4
+     - 789.3, 8.4
      - ``u_slice7/u_buffer.u_sram_r3_l3.u_macro``
      - ``fakeram_256x64``
      - 8.69
@@ -201,14 +212,14 @@ each rail, at least 10 um apart.
      - 2.66
      - 10.09 mV (1.44%)
    * - VSS
-     - 791.4, 60.6
+     - 793.5, 60.6
      - ``u_slice7/u_buffer.u_sram_r1_l3.u_macro``
      - ``fakeram_256x64``
      - 8.25
      - 1.46
      - 9.72 mV (1.39%)
    * - VSS
-     - 793.5, 367.0
+     - 789.3, 367.0
      - ``u_slice6/u_buffer.u_sram_r1_l3.u_macro``
      - ``fakeram_256x64``
      - 8.20
@@ -226,10 +237,11 @@ The top's part is highest at the macros in the die's corners, and the
 slice's part is highest in lane 2's channel, so the spots fall into the
 groups below. The earlier figures given for each are those of the same
 place in the sums of run ir-maps-1, which held route-13's slice (run
-signoff-6) in route-9's top, fed at route-4's slice power. Between those sums and this one the 6 um
-mesh of experiment grid-2 was built into the routed top (route-18), and the
-top now counts the slice's own power. No spot is over a limit, so nothing
-else has been changed for them.
+signoff-6) in route-9's top, fed at route-4's slice power. Between those
+sums and this one the 6 um mesh of experiment grid-2 was built into the
+routed tops (route-18 and route-20), and the top now counts the slice's
+own power. No spot is over a limit, so nothing else has been changed for
+them.
 
 **Lane 2's channel at the gap between the macro pairs, VDD.** The first,
 second and fifth VDD spots lie in lane 2's channel at the gap between the
@@ -318,7 +330,8 @@ was built on route-4's slice, and it counts each copy at that slice's
 70.42 mW. The script therefore kept the top's part at 76.88 mW a copy
 (``--other-slice``) and added the newer slice's own drop. Grid-2's top is
 route-9's layout with its grid rebuilt in the experiment, not a routed top.
-The sum of signoff-7 and signoff-8 needs no such option.
+The sums on the slice of signoff-7 with the tops of signoff-8 and signoff-9
+need no such option.
 
 
 Figures and maps
@@ -372,6 +385,11 @@ Figures and maps
      - 1.77%
      - 1.94%
      - signoff-8
+   * - top, M8 and M9 every 6 um, route-20
+     - 2.25%
+     - 1.77%
+     - 1.94%
+     - signoff-9
    * - sum, slice of signoff-1, 8 um top
      - 3.0%
      - 2.91%
@@ -397,6 +415,11 @@ Figures and maps
      - 1.45%
      - 1.44%
      - signoff-8
+   * - sum, slice of signoff-7, top of signoff-9
+     - 3.0%
+     - 1.45%
+     - 1.44%
+     - scripts-3
    * - worst clock cell in the sum, slice of signoff-1, 8 um top
      - 2.5%
      - 2.91%
@@ -417,26 +440,35 @@ Figures and maps
      - 1.45%
      - 1.44%
      - signoff-8
+   * - worst clock cell in the sum, slice of signoff-7, top of signoff-9
+     - 2.5%
+     - 1.45%
+     - 1.44%
+     - scripts-3
 
-The sum of signoff-7 and signoff-8 was taken by ``make ir-sum`` on the two
-sign-off runs and is recorded with run signoff-8.
+Each sum was taken by ``make ir-sum`` on the outputs of the two sign-off
+runs. That of signoff-7 and signoff-8 is recorded with run signoff-8, and
+that of signoff-7 and signoff-9 with run scripts-3.
 
 The maps are drawn at 1.25 times virus power with the scale ending at the
 limit, magenta over it, and the worst clock cell ringed. Those of the
-signed-off slice and route-18's top are:
+signed-off slice and the signed-off top of route-20 are:
 
 - the slice alone, ``runs/pictures/slice_ir_VDD_signoff-7_125.png`` and
   ``runs/pictures/slice_ir_VSS_signoff-7_125.png``
-- the top alone, ``runs/pictures/top_ir_VDD_signoff-8_125.png`` and
-  ``runs/pictures/top_ir_VSS_signoff-8_125.png``
-- the sum, ``runs/pictures/top_ir_sum_VDD_signoff-7_signoff-8_125.png`` and
-  ``runs/pictures/top_ir_sum_VSS_signoff-7_signoff-8_125.png``
+- the top alone, ``runs/pictures/top_ir_VDD_signoff-9_125.png`` and
+  ``runs/pictures/top_ir_VSS_signoff-9_125.png``
+- the sum, ``runs/pictures/top_ir_sum_VDD_signoff-7_signoff-9_125.png`` and
+  ``runs/pictures/top_ir_sum_VSS_signoff-7_signoff-9_125.png``
 
 The maps of the earlier runs are in the same folder:
 ``slice_ir_VDD_signoff-6_125.png`` and ``slice_ir_VSS_signoff-6_125.png``
 for the slice, ``top_ir_VDD_signoff-4_125.png``,
-``top_ir_VSS_signoff-4_125.png``, ``top_ir_VDD_grid-2_125.png`` and
-``top_ir_VSS_grid-2_125.png`` for the top alone, and
+``top_ir_VSS_signoff-4_125.png``, ``top_ir_VDD_grid-2_125.png``,
+``top_ir_VSS_grid-2_125.png``, ``top_ir_VDD_signoff-8_125.png`` and
+``top_ir_VSS_signoff-8_125.png`` for the top alone, and
+``top_ir_sum_VDD_signoff-7_signoff-8_125.png``,
+``top_ir_sum_VSS_signoff-7_signoff-8_125.png``,
 ``top_ir_sum_VDD_signoff-6_signoff-4_125.png``,
 ``top_ir_sum_VSS_signoff-6_signoff-4_125.png``,
 ``top_ir_sum_VDD_signoff-6_grid-2_125.png`` and
@@ -446,10 +478,8 @@ for the slice, ``top_ir_VDD_signoff-4_125.png``,
 Open
 ----
 
-The top of route-18 is not signed off, because run signoff-8 fails on
-slack, clocks, electrical, equiv and rtl. The flow changes that followed
-it (run route-19) touch the top's clock tree, repair and scan chains but
-not its grid, and the summed check must be taken again on the top that is
-routed with them. The summed check before routing (placed slice with its
-tree and a placed top) has not run, since sign-off's power check needs
-routed wires to extract.
+Both levels are signed off on their own (runs signoff-7 and signoff-9), and
+the summed check passes on the pair with every clock cell within its limit
+(run scripts-3), so no hot spot is open. The summed check before routing
+(placed slice with its tree and a placed top) has not run, since sign-off's
+power check needs routed wires to extract.

@@ -6,22 +6,21 @@ which contains eight placed instances of the hardened slice ``rsu_slice``. It
 sits between the receive parser, which drives its west edge, and the decrypt
 engine, which takes its east edge. The ports are listed in the interface
 specification, and the outline and pin edges in the specification, Floorplan
-and clocking. The routed die is 800.2 um by 425.5 um (run signoff-8), and
+and clocking. The routed die is 800.2 um by 425.5 um (run signoff-9), and
 the slice 189.3 um by 194.4 um (run signoff-7). Signals use layers up to
 M7, and M8 and M9 carry the power grid.
 
-The slice is signed off. Run signoff-7, on the slice of run route-15, ends
-SIGNOFF PASS with 28 checks passed, and the slice has no open row in
-``signoff/pending``. The top is not signed off. It was routed on route-15's
-views as run route-18, and its sign-off run signoff-8 ends SIGNOFF FAIL
-with 24 checks passed, among them power, ir, drc, lvs and levels, and five
-failed: slack, clocks, electrical, equiv and rtl. The flow changes that
-followed from it are in run route-19, whose top has reached global route
-but has not been routed. The top's figures below come from signoff-8 where
-it measured them and describe a top that is not signed off. The top's
-hand-off files were written from route-18 (run handoff-2), its scan chain
-trace is still that of route-9, and every figure names the run that made
-it.
+Each level is signed off on its own. Run signoff-7, on the slice of run
+route-15, ends SIGNOFF PASS with 28 checks passed. The top was routed on
+route-15's views as run route-20, and its run signoff-9 ends SIGNOFF PASS
+with 29 checks passed, among them slack, clocks, electrical, equiv, rtl,
+power, ir, drc, lvs and levels. The design is not signed off as a whole,
+because the project's flat scripts on the pair (run scripts-3) miss the
+specification's limits on insertion delay from the port, skew and flat
+setup, and these misses stand in ``signoff/pending``. The top's hand-off
+files were written from route-20 (run handoff-3) and the slice's from
+route-15 (run handoff-2). Every figure names the run that made it, and where
+a figure was not measured again on route-20's top, the text says so.
 
 
 Hand-off files
@@ -83,8 +82,9 @@ hold misses at the level above.
 
 The top's files have the same names with ``rsu_top``, its GDS holds the
 slices' layout merged into its own, and its SPEF holds the top's own nets.
-They were written in run handoff-2 from the top of route-18, which is not
-signed off.
+They were written by ``make top-handoff`` in run handoff-3 from the final
+database of route-20, the layout that signoff-9 signed off, beside the
+slice's files of run handoff-2.
 
 The kit as installed has one set of extraction rules, so one SPEF serves
 every corner, as it does at sign-off. The timing models are written with
@@ -136,38 +136,18 @@ specification's. The measured figures are at SS unless stated.
      - 60 ps
      - 46.4 ps
      - signoff-7
-   * - slice, latest register from the slice's clock pin (flat, slice of
-       route-4)
-     - 350 ps
-     - 440 to 450 ps
-     - signoff-3
-   * - ``core_clk`` port to the latest register (flat, slice of route-4)
-     - 595 ps
-     - top registers 813 ps, slice registers 825 to 873 ps
-     - signoff-3
-   * - skew within a slice (flat, slice of route-4)
-     - 80 ps
-     - 120.1 ps
-     - signoff-3
-   * - skew over the die (flat, slice of route-4)
-     - 100 ps
-     - 211.1 ps (FF 230.7)
-     - signoff-3
 
 The slice's figures are sign-off's own on the layout of route-15. Its
 arrivals are taken over the 9,479 register clock pins, without the macros,
 and its skew figure is the latest arrival less the earliest. The slice's
 tree meets the specification's limits but not its budgets of 250 ps and
-60 ps. The flat figures of run signoff-3 come from the project's flat timing
-script on the top of run route-9 with the slice of run route-4, the slice
-that the top was built on. The flat script has not run on the slice of
-signoff-7.
+60 ps.
 
-The top's figures below are those of route-18, a top that is not signed
-off. Its sign-off run signoff-8 fails on clocks among other checks, and the
-tree of run route-19 will change them once it is routed.
+The top's figures below are sign-off's own on the layout of route-20, which
+times the slices by their timing views, except the trunk, which the flat
+timing script reads.
 
-.. list-table:: clocks of the top of route-18, not signed off
+.. list-table:: clocks of the top of route-20
    :header-rows: 1
    :widths: 44 16 24 16
 
@@ -175,45 +155,83 @@ tree of run route-19 will change them once it is routed.
      - target
      - measured
      - run
-   * - top trunk, port to the slice clock pins
+   * - top trunk, port to the slice clock pins (each slice's latest
+       arrival from the port less its latest from its own pin, flat)
      - 330 ps (budget)
-     - 327.1 to 403.1 ps
-     - route-18
+     - about 338 to 347 ps
+     - scripts-3
    * - top, mean register clock arrival from the ``core_clk`` port
        (sign-off's ``clock_latency``)
      - none
-     - 597.2 ps (TT 476.0, FF 406.1)
-     - signoff-8
-   * - top, earliest and latest register clock arrival from the ports
-     - 595 ps
-     - 96 to 708 ps
-     - route-18
+     - 561.6 ps (TT 436.5, FF 364.4)
+     - signoff-9
    * - top, skew over its registers (sign-off's ``clock_skew``)
      - none
-     - 153.9 ps
-     - signoff-8
+     - 74.7 ps
+     - signoff-9
    * - top, ``core_clk`` port registers against the mean arrival
      - 47.15 ps (5% of the period)
-     - 55.9 ps (TT 51.3, FF 48.3)
-     - signoff-8
+     - 15.5 ps (TT 11.8, FF 10.0), 0 of 1,068 over
+     - signoff-9
    * - top, mean register clock arrival from the ``reg_clk`` port
      - none
-     - 92.1 ps (TT 66.9, FF 53.8)
-     - signoff-8
+     - 93.5 ps (TT 68.2, FF 55.0)
+     - signoff-9
    * - top, clock pin slew at TT
      - 60 ps
-     - 95.2 ps, 9 of 7,592 pins over
-     - signoff-8
+     - 43.8 ps, 0 of 7,592 pins over
+     - signoff-9
 
-The top's registers are balanced to the slice pins plus the slice's
-268 ps mean arrival (run route-18). The extracted trunk came out slower
-and less even than the estimate that the balance used, so the trunk is over
-its budget, the latest top register is over the 595 ps limit, and the
-worst port register (``drain_data[1284]``, at 653 ps) is over the port skew
-limit. The slew miss is at ``g_column[0].u_control.rst_n``. How sign-off
-forms the top's skew figure was not traced. The chip's tree must balance
-the block at its measured insertion delay, not at the target, until these
-rows close.
+The top's registers are balanced to the slice pins plus the slice's mean
+arrival of 268 ps. In route-20 each clock gate whose registers span more
+than 60 um along the spine is copied by region, which brought the worst
+port register from 55.9 ps off the mean on route-18 (run signoff-8) to
+15.5 ps. How sign-off forms the top's skew figure was not traced.
+
+The project's flat timing script reads both levels' netlists and parasitics
+at once, and it judges the specification's insertion and skew limits, which
+sign-off, timing one level at a time, cannot judge.
+
+.. list-table:: clocks across both levels, slice of signoff-7 in the top of signoff-9
+   :header-rows: 1
+   :widths: 44 16 24 16
+
+   * - figure (flat)
+     - target
+     - measured
+     - run
+   * - ``core_clk`` port to the latest register of each slice
+     - 595 ps
+     - 679.0 to 691.0 ps (FF 466.8 to 476.5)
+     - scripts-3
+   * - ``core_clk`` port to the top's registers, earliest and latest
+     - 595 ps
+     - 565.3 to 641.3 ps
+     - scripts-3
+   * - latest register in a slice from the slice's clock pin
+     - 350 ps
+     - 345.8 ps (FF 240.7)
+     - scripts-3
+   * - skew within a slice
+     - 80 ps
+     - 84.8 ps (FF 59.4)
+     - scripts-3
+   * - skew over the die
+     - 100 ps
+     - 125.8 ps (FF 130.5)
+     - scripts-3
+
+Across both levels the block misses three of these limits. The routed
+trunk is over its 330 ps budget, and with the slice's own tree behind it
+the slices' latest registers arrive up to 691.0 ps after the port. Flat,
+the slice's skew is 84.8 ps, where its own sign-off reads 76.8 ps, and the
+spread of the slice pins with the top's trim steps raises the chip-wide
+figure to 125.8 ps. The design review, Top tree, gives the causes
+(findings F2 and F3). The chip's tree must balance the block at its
+measured insertion delay, not at the target, until these rows close.
+Sign-off's mean ``core_clk`` arrival of 561.6 ps lies below the earliest
+top register of the flat run (565.3 ps), and the difference was not
+traced.
 
 
 Port budgets
@@ -271,10 +289,10 @@ the budget plus the mean register arrival for inputs, and the budget minus
 it for outputs, with the SS mean for ``-max`` and the FF mean for ``-min``.
 The arrivals used head each SDC as a comment. Each number is exact only at
 the corner that it was taken from, so port paths must be read at SS for
-setup and at FF for hold. Setup at FF or hold at SS on a port path is off
-by the difference of the two means (85.0 ps in the slice of route-15). The
-means are measured with ``scan_en`` low in both modes, since the tree is the
-same.
+setup and at FF for hold. Setup at FF or hold at SS on a port path is off by
+the difference of the two means (85.0 ps in the slice of route-15 and 197.2
+ps in the top of route-20). The means are measured with ``scan_en`` low in
+both modes, since the tree is the same.
 
 .. list-table::
    :header-rows: 1
@@ -289,25 +307,29 @@ same.
      - 183.2 ps
      - route-15
    * - top, ``core_clk``
-     - 597.2 ps
-     - 406.1 ps
-     - route-18
+     - 561.6 ps
+     - 364.4 ps
+     - route-20
    * - top, ``reg_clk``
-     - 92.1 ps
-     - 53.8 ps
-     - route-18
+     - 93.5 ps
+     - 55.0 ps
+     - route-20
 
-The slice's means are the ones that sign-off measured on the same layout
-(run signoff-7). Read back in a bare OpenSTA session with the netlist, the
-SS and FF Liberty and the SPEF, the slice's ``func`` SDC gives +10.74 ps
-of setup at SS and +2.01 ps of hold at FF (``make slice-handoff`` on
-route-15), where sign-off read +10.7 ps and +0.17 ps (run signoff-7). The
+The means are the ones that sign-off measured on the same layouts (runs
+signoff-7 and signoff-9). Read back in a bare OpenSTA session with the
+netlist, the SS and FF Liberty and the SPEF, the slice's ``func`` SDC gives
++10.74 ps of setup at SS and +2.01 ps of hold at FF (``make slice-handoff``
+on route-15), where sign-off read +10.7 ps and +0.17 ps (run signoff-7). The
 setup figures agree. The hold figures differ by 1.8 ps, and the difference
 has not been traced, so hold on the slice's ports is judged by sign-off's
-figure. The top's ``func`` SDC, with route-15's slice views, gives
--50.06 ps of setup at SS and -66.34 ps of hold at FF (run handoff-2). The
-hold figure is sign-off's (run signoff-8); sign-off read -12.2 ps of
-setup, and the difference has not been traced.
+figure. The top's ``func`` SDC, with route-15's slice views, gives +3.04 ps
+of setup at SS and +2.71 ps of hold at FF (``make top-handoff`` on route-20,
+run handoff-3), the same as sign-off's +3.0 ps and +2.7 ps (run signoff-9).
+Sign-off's worst setup path ends at the clock-gating check of a drain gate
+copy in column 1, from the slice output ``u_slice2/dr_tvalid``, and the
+egress skid gate's eastern copy follows at +4.8 ps from ``out_tready``.
+These margins are thin for the reason that the design review, Top tree,
+gives (finding F1).
 
 The slice's own budgets, which its views and SDC carry, are 250 ps for
 ``-max`` and 20 ps for ``-min`` on every port, with a ``BUFx4_ASAP7_75t_L``
@@ -334,15 +356,16 @@ Scan
 The block has nine scan chains with full scan. Chains 0 to 7 are on
 ``core_clk``, each through a share of the top's ``core_clk`` registers and
 the four chains of one slice, and chain 8 holds the ``reg_clk`` registers.
-The flow now enters each core chain's slice first and then runs the chain
-through the top's registers, which is the order of the RTL (run route-19).
-The top of run route-18 has the top's registers first, which sign-off's
-equiv and rtl checks reject (run signoff-8), and the top of run route-9 has
-them last. No chain ends on the first stage of a synchronizer. The scan
-flops have only an inverting output, so a chain inverts when it holds an
-odd number of flops.
+Each core chain enters its slice first and then runs through the top's
+registers, which is the order of the RTL (run route-19). The top of run
+route-18 had the top's registers first, which sign-off's equiv and rtl
+checks rejected (run signoff-8). In route-20 the top's part of each chain is
+stitched again after the clock tree, grouped by clock root and then by leaf,
+as the slice's chains are, and both checks pass (run signoff-9). No chain
+ends on the first stage of a synchronizer. The scan flops have only an
+inverting output, so a chain inverts when it holds an odd number of flops.
 
-.. list-table::
+.. list-table:: scan chains of the top of route-9
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -387,13 +410,22 @@ odd number of flops.
      - yes
      - ``reg_clk``
 
-The figures are the trace of the top of run route-9. To shift, hold
-``scan_en`` high, which also opens every clock gate, and run both clocks at
-10 ns. A bit entered on ``scan_in[n]`` leaves on ``scan_out[n]`` after as
-many cycles as the chain has registers. ``make scan-shift`` shifts two
-patterns through every chain of the final netlists with only the clocks
-and scan pins driven, and passed on the top of route-9 with 0 mismatches.
-Capture cycles and the ``scan_en`` transition were not simulated.
+The chain lengths were not traced again on route-20, so the table is the
+trace of the top of run route-9, whose chains are ordered differently.
+Route-20's scan shift on its global route counts 10,811 registers in chain
+0 and 61 in chain 8, both inverting (run route-20), and the integrator
+should take every chain's length from the hand-off netlist.
+
+To shift, hold ``scan_en`` high, which also opens every clock gate, and run
+both clocks at 10 ns. A bit entered on ``scan_in[n]`` leaves on
+``scan_out[n]`` after as many cycles as the chain has registers. ``make
+scan-shift`` shifts patterns through every chain with only the clocks and
+scan pins driven. With the slice of route-15 and route-20's top after its
+hold repair on the global route, it checked every chain end to end with 0
+mismatches (run route-20). It has not been recorded on route-20's final
+netlist, whose ECO swapped the threshold voltage of one cell and added no
+buffer. Capture cycles were not simulated, and the simulation changes
+``scan_en`` only when no clock edge falls within 9.43 ns of the change.
 
 
 Power and IR drop
@@ -402,8 +434,8 @@ Power and IR drop
 The supply pins are ``VDD`` and ``VSS``. They are fed from alternating VDD
 and VSS bumps on a 50 um checkerboard over the whole block, each a 16 um
 square landing on M9. Sign-off feeds each rail at points on the M9 straps
-under its pads, 776 on VDD and 756 on VSS on the top of run route-18, whose
-M8 and M9 carry 2 um straps every 6 um a rail (run signoff-8). The power
+under its pads, 776 on VDD and 756 on VSS on the top of run route-20, whose
+M8 and M9 carry 2 um straps every 6 um a rail (run signoff-9). The power
 virus, its activity and its power are given in Moorland-RSU power virus,
 and the hot spots in Hot spots of the static IR drop.
 
@@ -411,8 +443,9 @@ The limit is 3% per rail at 1.25 times virus power, which is 2.4% of 0.7 V
 at virus power. Because the drops of the two levels add, it is shared as
 0.6% for the slice and 1.8% for the top, and the project's IR script judges
 the sum, with each slice's current placed at its own cells and macros. The
-top's figures are those of route-18, which is not signed off, and the sum
-is taken on that top with the signed-off slice.
+sum is taken on the two signed-off layouts (run scripts-3, on the outputs of
+signoff-7 and signoff-9). Every figure rests on the abstract SRAM model and
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -432,25 +465,25 @@ is taken on that top with the signed-off slice.
      - 1.8%
      - 1.417%
      - 1.549%
-     - signoff-8
+     - signoff-9
    * - both levels summed
      - 2.4%
      - 1.16%
      - 1.15%
-     - signoff-7 and signoff-8
+     - scripts-3
    * - worst clock buffer or inverter in that sum
      - 2.0%
      - 1.16%
      - 1.15%
-     - signoff-7 and signoff-8
+     - scripts-3
 
 The slice's drop is taken with ideal supplies on the 17 M7 pin shapes of
 each rail. Its worst point on VDD is a hold buffer (2.53 mV) and on VSS a
 clock tap buffer (2.59 mV), both in lane 2's channel between the macros
-(run signoff-7). In run signoff-8 the top's own worst points are the
+(run signoff-7). In run signoff-9 the top's own worst points are the
 current points of ``u_slice5`` on VDD (9.92 mV) and ``u_slice0`` on VSS
 (10.84 mV). The sum peaks elsewhere, and its worst cells split between the
-levels as follows.
+levels as follows (run scripts-3).
 
 .. list-table:: share of each level at the worst cell of the sum, at virus power
    :header-rows: 1
@@ -474,8 +507,10 @@ levels as follows.
 
 The VSS cell is also the sum's worst clock cell. On VDD the worst clock cell
 is ``u_slice4/clock_macro_15759``, beside the hold buffer, at 8.11 mV
-(1.16%), of which the top gives 5.59 mV. The top of run signoff-4, with M8
-and M9 every 8 um a rail, read 2.424% and 2.051% alone, over its share.
+(1.16%), of which the top gives 5.59 mV. These figures equal those of the
+sum on route-18's top (run signoff-8), which has the same grid and counts
+the slices at the same power. The top of run signoff-4, with M8 and M9
+every 8 um a rail, read 2.424% and 2.051% alone, over its share.
 
 
 SRAM model
@@ -493,23 +528,28 @@ drop) is therefore an estimate.
 Not checked
 -----------
 
-- The slice's hand-off files are those of route-15 and the top's those of
-  route-18, built on route-15's views, but the top is not signed off
-  (run signoff-8) and its flow has changed since (run route-19).
 - The timing models were not compared with sign-off's timing of the same
   layout, and the hand-off SDCs were read back at SS and FF alone.
 - In ``shift`` a bare OpenSTA session passes no clock edge through a clock
   gate whose test enable is held at 1, so it leaves the registers behind
-  the gates untimed (8,062 endpoints in the slice of route-15, 11,986 at
-  the top of route-18 in run handoff-2). Sign-off times them.
+  the gates untimed (8,062 endpoints in the slice of route-15 in run
+  handoff-2, 11,986 at the top of route-20 in run handoff-3). Sign-off
+  times them.
 - Only one extraction corner exists, so no SPEF carries minimum or maximum
   RC.
 - The power check integrates the whole ``virus`` run, not the looping BIST
   alone.
-- The open rows of ``signoff/pending``: the top's slack, clocks,
-  electrical, equiv and rtl from run signoff-8, and the flat insertion
-  delay, skew and timing, which have not run on the slice of signoff-7.
-  The slice has none.
-- The top of route-19 has not been routed. Of its flow changes, sign-off
-  has judged only the chain order, whose rtl and equiv checks pass on its
-  global route (run route-19).
+- The open rows of ``signoff/pending``, all from the project's flat
+  scripts on the slice of signoff-7 in the top of signoff-9 (run
+  scripts-3): insertion delay from the port, skew within a slice and
+  chip-wide, and flat setup (-26.2 ps at SS, from ``out_tready`` to the
+  clock-gating check of the egress skid gate's eastern copy, then -17.3 to
+  -13.1 ps from the ``scan_in`` ports to the slices' ingress skid registers
+  in ``func``). Flat hold passes at +1.8 ps. Neither level's own sign-off
+  has an open row.
+- Sign-off's DRC ran on 697 of the top's 3,483 windows, and 820,535
+  markers in 18 rules that stock blocks also break were not judged (run
+  signoff-9).
+- ``make signoff`` has not run end to end in one invocation. The slice's
+  sign-off, the top's sign-off and the project's scripts ran as separate
+  runs (signoff-7, signoff-9 and scripts-3).

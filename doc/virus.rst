@@ -20,11 +20,10 @@ run that it finds beside its own folder by the digest of the slice's GDS,
 so the slice runs first and with ``lvs``, which reads that GDS.
 
 The slice's figures below come from run signoff-7, the passing sign-off of
-the slice of run route-15. The top's figures come from run signoff-8, the
-sign-off of the top of run route-18, which was routed on that slice's
-views. Signoff-8 ends SIGNOFF FAIL on slack, clocks, electrical, equiv and
-rtl, but its power and ir checks pass, and it counts each slice at the
-70.66 mW of signoff-7. Macro power rests on the abstract ``fakeram_256x64``
+the slice of run route-15. The top's figures come from run signoff-9, the
+passing sign-off of the top of run route-20, which was routed on that
+slice's views. Its power check counts each slice at the 70.66 mW of
+signoff-7. Macro power rests on the abstract ``fakeram_256x64``
 model, so every figure that includes it is an estimate.
 
 
@@ -48,7 +47,7 @@ time 0 to its end. No narrower window is configured.
        figures, and traffic before and after BIST
    * - top
      - 8,259.5 ns, 8,758 cycles of ``core_clk`` at 0.943 ns and 825 of
-       ``reg_clk`` at 10 ns (signoff-8)
+       ``reg_clk`` at 10 ns (signoff-9)
      - loop mode (``ctl_bist_loop`` at each slice) in 47.3% of the window,
        from 1,344 ns to 5,219 ns by the bench's figures, with traffic
        before and after
@@ -125,7 +124,7 @@ The address counts in binary and steps every second cycle, and a read
 returns data that rarely differs from the read before, so addresses and
 read data toggle far less than the write data (run sram-1).
 
-The top's rates come from the activity of run signoff-8. The BIST runs
+The top's rates come from the activity of run signoff-9. The BIST runs
 inside the slices, so the top's own registers toggle little, and the
 ingress traffic is shared among the eight slices' write ports.
 
@@ -149,9 +148,10 @@ ingress traffic is shared among the eight slices' write ports.
      - 7,592
      - 0.020
      - 0.991
-   * - gated clocks (outputs of the 20 clock gates)
-     - 20
-     - 0.114
+   * - gated clocks (outputs of the 20 clock gates and of the 36 copies
+       that the flow places by region)
+     - 56
+     - 0.122
      - 0.313
    * - slice write data (``wr_tdata`` of the eight slices)
      - 2,048
@@ -178,7 +178,8 @@ An access is a cycle with ``ce_in`` high. Each macro's power is its
 Liberty power in the power check's table plus the 0.01 mW that the slice's
 sign-off configuration adds to each macro (``power.macro_mw``), which
 ``scripts/sram_power.py`` judges against the specification's 3.0 mW. On
-signoff-7 it passes with 3.002 to 3.004 mW.
+signoff-7 it passes with 3.002 to 3.004 mW, as it does again in run
+scripts-3.
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +276,17 @@ Total power
      - 88.33
      - signoff-7
    * - die, with each slice at the 70.66 mW of signoff-7 and the top's
-       own cells at 6.03 mW (clock 2.06, registers 1.73, other logic 2.24)
-     - 571.33
-     - 714.16
-     - signoff-8
+       own cells at 6.34 mW (clock 2.37, registers 1.74, other logic 2.23)
+     - 571.64
+     - 714.55
+     - signoff-9
 
 The slice's macro figure is the Liberty power of the sixteen macros,
 47.88 mW, plus 0.16 mW added by the configuration. The die's slice part is
-565.30 mW, eight times the slice's run. The earlier top of run signoff-4,
-built on the slice of run route-4 and counting each copy at 76.88 mW, read
-621.06 mW. Power is taken at the typical corner in ``func``, from activity
-without cell delays, so glitch power is left out.
+565.30 mW, eight times the slice's run. The top of run route-18 read
+571.33 mW with 6.03 mW in its own cells (run signoff-8), and the earlier top
+of run signoff-4, built on the slice of run route-4 and counting each copy
+at 76.88 mW, read 621.06 mW. Power is taken at the typical corner in
+``func``, from activity without cell delays, so glitch power is left out.
 The IR limits are applied at virus power, where 3% at 1.25 times becomes
 2.4%, as the specification derives under Power grid and IR drop.
