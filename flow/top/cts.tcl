@@ -152,7 +152,7 @@ puts [format "trunk from (%.3f, %.3f) to the spine at y %.3f; %d slice pins in %
   $centre_x $root_y $spine_y [llength $slice_pins] [llength $column_x]]
 
 # clock gates split by region (clock_gates.tcl)
-puts "split [split_clock_gates $clock_gate_span] clock gates"
+puts "split [split_clock_gates $clock_gate_span $clock_gate_registers $clock_gate_leaf] clock gates"
 detailed_placement
 
 # sinks by column
@@ -251,16 +251,12 @@ foreach net $trunk_nets {
 }
 
 # trees below the taps
-# Every net behind a clock gate is listed, since the builder leaves an
-# unlisted net without a tree.
+# The nets behind the clock gates are left out, since each gate drives its
+# registers through its own leaf buffer and the builder leaves an unlisted
+# net as it is.
 set tree_nets {}
 foreach tap $taps {
   lappend tree_nets [[[[$block findInst $tap] findITerm Y] getNet] getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
 }
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root \
@@ -388,8 +384,22 @@ proc add_stages {name iterm count} {
   }
 }
 
-# stage delay, measured on the first tap
+# first stage at every gate
+# A trim stage takes the gate's clock pin off the builder's leaf net, which
+# speeds up the other gates on that leaf. Trimmed in passes alone, about 200
+# gates of the first trial of run route-21 came out 35 to 45 ps early. Every
+# gate gets its first stage before anything is measured, so that each later
+# trim stands behind it and leaves the leaf's load as it is.
 set stage_count {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    add_stages clock_trim[$inst getId] [$inst findITerm CLK] 1
+  }
+}
+update_arrivals
+measure_groups
+
+# stage delay, measured on the first tap
 set first [lindex $taps 0]
 set before [arrival [get_pins $first/A]]
 add_stages $first [[$block findInst $first] findITerm A] 1
@@ -422,7 +432,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   measure_groups
   set added 0
   foreach group [lsort [array names group_arrivals]] {

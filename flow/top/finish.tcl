@@ -15,9 +15,14 @@ set clock_wire_layer M7
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_slew 50
 set far_register_reach 30
-# A clock gate whose registers span more than this, in um along x, is split
-# into copies by region (clock_gates.tcl).
-set clock_gate_span 60.0
+# Clock gates are copied by region until no copy has more registers than
+# this, or a spread of more than clock_gate_span um, and each copy drives
+# its registers through one leaf buffer (clock_gates.tcl). BUFx16f drives
+# 32 registers and their wire, about 45 fF, in about 35 ps with 45 ps of
+# slew at SS.
+set clock_gate_span 40.0
+set clock_gate_registers 32
+set clock_gate_leaf BUFx16f_ASAP7_75t_L
 # Trunk wires on M6 and M7 only, the trunk's layers in the plan, at double
 # spacing. On M2 to M7 (run route-6) the router's double-width M5 pieces met
 # vias in shapes that are not rectangles, and 96 of the 102 violations left
