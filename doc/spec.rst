@@ -860,14 +860,21 @@ on separate taps) and on a tap of the spine node (the registers of the
 channels). Each tap is delayed by LVT buffer stages until its registers
 reach the mean slice pin arrival plus the slice's mean register insertion,
 268 ps at SS for the signed-off slice, so that no top register is later than
-the slices' registers on average. A clock gate whose registers span more than
-60 um of the spine is copied, each copy with the gate's clock, enable and test
-enable and an equal share of its registers in x order, standing at their
-centre: a single gate's tree over 150 to 300 um of the spine spread its
-registers over 70 ps. Each gate and copy gets trim stages of its own at its
-clock pin. The tree builder makes the trees below the taps and gates. After
-the tree, the top's scan chains are stitched again as the slice's are, with
-their registers grouped by clock root and then by leaf.
+the slices' registers on average. Every clock gate of the top is copied
+until no copy has more than 32 registers or a spread of more than 40 um on
+either axis, the registers being cut in two along the longer side of their
+spread. Each copy takes the gate's clock, enable and test enable, stands at
+the centre of its registers and drives them through one LVT ``BUFx16f``
+beside it, with no other stage below it. The copy's clock pin is thus about
+65 ps ahead of its registers, and a clock-gating check whose enable comes
+from a port or a slice loses only that much of its cycle. A builder's tree
+below each copy put the pin 90 to 125 ps ahead (run route-21). Each gate and
+copy gets one LVT buffer stage at its clock pin before any arrival is
+measured, and then trim stages of its own behind it, so that trimming one
+gate leaves the load on its siblings' leaf as it is. The tree builder makes
+the trees below the taps, down to the gates' first stages. After the tree,
+the top's scan chains are stitched again as the slice's are, with their
+registers grouped by clock root and then by leaf.
 
 The top is floorplanned, placed, given its tree and routed on the timing
 views of the routed slice, written one corner a session from its extraction.

@@ -1,0 +1,141 @@
+route-21: skid clock gates with one leaf buffer each
+=====================================================
+
+Route-20's top passed sign-off with two clock-gating checks at +3.0 and
++4.8 ps (run signoff-9), and the flat script read the same egress gate copy
+at -26.2 ps (run scripts-3). Both enables come from outside the spine's
+registers, one from ``out_tready`` and one from a slice's ``dr_tvalid``,
+and both are timed against a gate's clock pin. A probe of signoff-9's
+extraction (each gate's clock pin against the mean of its registers) found
+every gate of route-20 90 to 125 ps ahead of its registers: the builder hung
+two levels below each copy (``clkbuf_0`` and a leaf level), so those two
+levels came off every gating check.
+
+Route-21 changes the top's tree stage only (commit 30e7f78). Each skid gate
+is copied until every copy has at most 32 registers within 40 um on either
+axis, cut in two along the longer side of the spread rather than by x alone.
+Each copy keeps ICGx1 and drives its registers through one BUFx16f beside
+it, and these nets are left out of the builder's net list. Every gate gets a
+first trim stage before anything is measured, and the trims run three passes.
+
+Trials
+------
+
+All trials start from route-20's placed top (``3_3_detail_place.odb``, the
+same slice views) and run ``make top-global-route`` at 6 threads, each from
+its own clone and build folder. Gating slack is the worst clock-gating check
+on the global route in the flow's own SDC, read by a probe of every ICG
+(clock-pin arrival, the mean of its registers and the slack at ``ENA``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gates
+     - registers at the tree stage, SS
+     - hold buffers
+     - global route, setup / hold
+     - worst gating check
+     - gate ahead of its registers, mean
+     - worst clock-pin slew, SS
+   * - R: route-20's flow, rebuilt by make
+     - 56
+     - 585.3 to 628.2 ps
+     - 2,485
+     - -17.3 / +12.2 ps
+     - -17.4 ps
+     - 111.6 ps
+     - 63.8 ps (route-20)
+   * - H: ICGx8DC drives 32 registers, cut along x
+     - 228
+     - 564.0 to 654.7 ps
+     - 1,832
+     - +10.7 / +0.7 ps
+     - +10.7 ps
+     - 38.4 ps
+     - not read
+   * - H2: H with a first stage at every gate
+     - 228
+     - 532.4 to 654.9 ps
+     - 1,911
+     - +11.7 / +11.7 ps
+     - +11.7 ps
+     - not read
+     - 92.0 ps, 1,492 pins over 50 ps
+   * - H3: H2 cut in two dimensions, 40 um
+     - 251
+     - 568.8 to 665.0 ps
+     - 1,829
+     - +11.6 / +5.2 ps
+     - +11.6 ps
+     - not read
+     - 70.8 ps, 1,166 pins over 50 ps
+   * - H4: H3 with 20 registers and 30 um
+     - 385
+     - 586.1 to 622.9 ps
+     - 2,080
+     - -10.4 / +12.2 ps (round 2, stopped)
+     - -19.6 ps
+     - not read
+     - 57.2 ps, 10 pins over 50 ps
+   * - H5: ICGx1 and one BUFx16f, 32 registers, 40 um
+     - 251
+     - 585.0 to 630.0 ps
+     - 1,969
+     - +10.3 / +12.3 ps
+     - +14.1 ps
+     - 65.4 ps
+     - 57.1 ps, 57 pins over 50 ps
+
+What each trial showed:
+
+- R repeated route-20's tree stage to the picosecond (1,221 hold
+  endpoints, 2,485 buffers), but its global route read setup -17.4 ps and
+  hold -11.8 ps where route-20's read -12.8 and -3.1 ps, with 169 repair
+  buffers against 176. The global route does not repeat exactly at 6
+  threads. R's detailed route was stopped in its first optimization pass
+  when H5 was chosen.
+- In H, a trim stage took its gate's clock pin off the builder's leaf, and
+  the other gates on that leaf sped up. 196 gates took a trim in the first
+  pass and 194 in the second, and about 200 gates ended 35 to 45 ps early.
+  With one stage at every gate before any measurement (H2), the gates'
+  means came within 592.8 to 621.2 ps.
+- Cut along x alone, some copies held registers across the whole spine, 50
+  to 80 ps apart in arrival (H2). Cut in two dimensions (H3), the spread
+  left was from far-register buffers.
+- ICGx8DC drives 32 registers with 60 to 70 ps of slew at SS, and 20
+  registers still asked for 385 gates (H4). Its enable setup is 85.2 ps at
+  SS, against 45 ps for ICGx1 (Liberty, ``setup_rising`` on ``ENA``), which
+  took back most of the gain: H4's egress copies missed by 19.6 ps.
+- H5 puts the gate's clock pin 65.4 ps ahead of its registers on average,
+  against 111.6 ps in R, keeps the ICGx1 setup, and keeps the slew under
+  the bound except at 57 pins (worst 57.1 ps at SS). The worst path of the
+  top on its global route is no longer a gating check but ``scan_in[0]``
+  into ``u_slice7`` (+10.3 ps).
+
+H5's global route has one overflowed cell (capacity 23, usage 24 at the
+spine centre), as route-20's had. Its port registers lie 597.6 to 636.2 ps
+at SS, 23.0 ps from their mean at worst (limit 47.15 ps).
+
+Checks on H5's global route:
+
+.. code-block:: text
+
+   signoff run (a copy of rsu_top.toml naming H5's global route) --only rtl,equiv
+   PASS  equiv        6 of 6 items passed, 54 s
+   PASS  rtl          6 of 6 items passed, 76 s
+
+   scripts/scan_shift.sh slice, then top with TOP_DB set to H5's global route
+   rsu_top: build 910 s
+   chain 0: 10811 registers, inverted 1, 11006 bits checked, 0 mismatches
+   ...
+   chain 8: 61 registers, inverted 1, 43256 bits checked, 0 mismatches
+   scan_en: 5 changes, closest clock edge 10.000 ns after a change, 0 edges within 9.430 ns
+   SCAN PASS
+
+Detailed route
+--------------
+
+H5 is routed by ``make top-final`` (detailed route at 12 threads, ECO,
+final and GDS) on its own build folder. This section is completed when
+the run ends.

@@ -36,8 +36,8 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | slice detailed route | no violation | 0 after 49 passes, 4,597 s at 14 threads | `route-15` | 5534f78 |
 | slice static drop, virus power | 0.6% per rail | VDD 0.361%, VSS 0.370% | `signoff-7` | ea18b08 |
 | slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.66 mW | `signoff-7` | ea18b08 |
-| slice utilization | 54% | 55.72% | `route-11` | 105059d |
-| SLVT share | at most 32% | slice 7.1%, top 4.3% | `scripts-2` | adbcd75 |
+| slice utilization (project script) | 54% | 53.12% | `scripts-3` | 1be9d5b |
+| SLVT share | at most 32% | slice 7.1%, top 5.0% | `scripts-3` | 1be9d5b |
 | full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff-7` | ea18b08 |
 | top trunk to the slice pins, at SS | 330 ps | about 338 to 347 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script on route-20); 348.2 to 365.3 ps on the global route | `scripts-3`, `route-20` | 1be9d5b, 117f6e6 |
 | top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 9.8 ps on the global route (route-20) | `route-20` | 117f6e6 |
@@ -52,42 +52,20 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 
 ## Status
 
-**The slice is signed off:** run signoff-7 on route-15 (commit ea18b08)
-says SIGNOFF PASS with 28 checks. Route-15 rebuilt the slice from
-synthesis without state machine recoding, which the rtl check needed
-(experiment rtl-1), with a wider slew margin at global route, which
-cleared electrical, and with ECO hold swaps on launching registers.
-
-**The top is signed off at its own level:** run signoff-9 on route-20
-(commit 1be9d5b) says SIGNOFF PASS with 29 checks, DRC, LVS, ir and the
-levels check among them, with setup +3.0 ps at SS and hold +2.7 ps at FF.
-Route-20 rebuilt the top's tree on route-15's
-slice views: skid clock gates copied by region, which brought the port
-registers within 9.8 ps of their mean on the global route, the top's scan
-chains restitched on the tree, and hold repaired on the global route with
-its parasitics held fixed. The detailed route is clean, and the ECO found
-no hold miss. The margins are thin at the clock-gating checks of two gate
-copies (+3.0 and +4.8 ps at SS), for the reason that finding F1 of the
-design review gives.
-
-**The design is not signed off as a whole.** The project's flat scripts on
-the pair of route-15 and route-20 (run scripts-3) miss insertion from the
-port (691.0 ps against 595 ps), skew (84.8 ps in a slice against 80 ps,
-125.8 ps chip-wide against 100 ps) and flat setup (-26.2 ps at SS, the
-egress gate copy's enable against the port budget counted from the mean of
-all registers). `make signoff` has not run end to end in one invocation.
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-run.
-
-The hand-off views (`make handoff`), the virus activity (`make
-virus-activity`), the integration notes ([doc/integration.rst](doc/integration.rst)),
-the virus summary ([doc/virus.rst](doc/virus.rst)) and the hot-spot note
-are in place and were built or drawn from the layouts that their records
-name: the slice's views and figures come from route-15, the top's hand-off
-views from route-20 (handoff-3, whose read-back timing equals signoff-9's),
-the summed IR maps from signoff-7 and signoff-9 (run scripts-3), and the
-top's own IR maps, the virus summary and the figures in the integration
-notes still from route-18. No release has been made.
+- **Closed:** the slice is signed off (signoff-7 on route-15, commit
+  ea18b08, SIGNOFF PASS with 28 checks). The top of route-20 is signed off
+  at its own level (signoff-9, commit 1be9d5b, SIGNOFF PASS with 29
+  checks). The summed IR drop, SRAM power, SLVT share and scan shift pass.
+  The hand-off views, the integration notes, the hot-spot note and the virus
+  summary are built from these two layouts.
+- **Open:** the design is not signed off as a whole. The flat scripts on
+  route-15 and route-20 (scripts-3) miss insertion from the port, skew and
+  flat setup, as [signoff/pending](signoff/pending) lists. `make signoff`
+  has not run end to end in one invocation, and no release has been made.
+- **In progress:** the committed flow builds the top of route-21, whose
+  clock gates drive their registers through one leaf buffer each. It is
+  routed but has not been through sign-off or the flat scripts; until it
+  has, the top's figures above are route-20's.
 
 ## Tools and tests
 
