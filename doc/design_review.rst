@@ -412,12 +412,16 @@ extraction.
        route, -2.0 ps for the whole gate in signoff-8. The ingress has the
        same structure with 40 ps more.
      - high
-     - Open. Enable logic copied beside each gate copy, or a designed leaf
-       level below each copy that cuts the gate's lead to about 70 ps, with
-       the lead written into the port budget tables.
+     - A designed leaf level below each copy (route-21): every gate copied
+       to at most 32 registers within 40 um, each copy driving them through
+       one ``BUFx16f``, which cuts the gate's lead from 111.6 to 65.4 ps on
+       average. A strong gate with no buffer (``ICGx8DC``) was tried and
+       dropped, since its enable setup is 85 ps against 45 ps.
      - run signoff-9 reads this check at +4.8 ps at SS and a drain gate
        copy's, from a slice output, at +3.0 ps, the worst setup of the top;
-       the flow's own extraction read -6.7 ps
+       on route-21's global route the worst gating check reads +14.1 ps,
+       against -17.4 ps for route-20's flow rebuilt (run route-21). Its
+       routed top has not been through sign-off yet.
    * - F2
      - The registers' target is the mean slice pin arrival plus 268 ps:
        611.6 ps at route-20's tree stage and 624.6 ps on its global route,
