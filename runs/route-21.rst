@@ -133,6 +133,31 @@ Checks on H5's global route:
    scan_en: 5 changes, closest clock edge 10.000 ns after a change, 0 edges within 9.430 ns
    SCAN PASS
 
+Aiming the top's registers at the slices' flat mean
+----------------------------------------------------
+
+Scripts-3's flat clock table (``clock_latency.tsv``, func at SS) puts the
+slices' registers at 594.1 to 691.0 ps from the port, mean 635.4 ps, and
+the top's at 565.3 to 641.3 ps, mean 601.8 ps. The top's target, the slice
+pins plus the slice's own mean of 268 ps, stands about 21 ps below where
+the slices' registers arrive flat (pins about 344 ps plus 291 ps), and the
+top's earliest registers set the chip-wide skew of 125.8 ps. The slices
+alone span 96.9 ps. A sixth trial, H6, is H5 with ``SLICE_INSERTION=289``
+on make's command line (at 2 threads, beside the detailed route below):
+
+.. code-block:: text
+
+   H6 tree stage: core_clk registers 610.1 to 650.5 ps, mean 625.6 ps, target 635.2 ps; 1,837 hold buffers
+   H6 global route after its rounds: setup +10.0 ps, hold +7.1 ps; worst gating check +10.0 ps
+   clock-pin slew at SS: worst 57.0 ps, 21 pins over 50 ps
+   core_clk port registers at SS: 615.1 to 647.4 ps, mean 636.4 ps; worst deviation 21.3 ps
+   top registers (both clocks) on the global route: mean 629.0 ps, against 615.4 ps for H5
+
+On these figures the top's registers would lie inside the slices' flat
+window, which would leave the chip-wide skew at about the slices' own
+96.9 ps (limit 100 ps). H6 is not routed, and the flat script has not read
+it, so this rests on the global-route estimate.
+
 Detailed route
 --------------
 
