@@ -420,8 +420,11 @@ extraction.
      - run signoff-9 reads this check at +4.8 ps at SS and a drain gate
        copy's, from a slice output, at +3.0 ps, the worst setup of the top;
        on route-21's global route the worst gating check reads +14.1 ps,
-       against -17.4 ps for route-20's flow rebuilt (run route-21). Its
-       routed top has not been through sign-off yet.
+       against -17.4 ps for route-20's flow rebuilt. Sign-off's slack
+       check on route-21's routed top no longer lists the egress copies
+       among the five worst paths, but a drain gate copy, whose enable
+       from a slice now runs to copies 297 um apart, reads +2.7 ps (run
+       route-21). Still open for the drain gates.
    * - F2
      - The registers' target is the mean slice pin arrival plus 268 ps:
        611.6 ps at route-20's tree stage and 624.6 ps on its global route,

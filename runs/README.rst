@@ -793,3 +793,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - equal to signoff-9's timing
      - `handoff-3 <handoff-3.rst>`__
+   * - route-21
+     - 30e7f78
+     - top
+     - trials of the top's tree from route-20's placement (gates with one leaf buffer each chosen), routed and finished by make
+     - +2.7 (ECO extraction)
+     - 0
+     - +2.5 (ECO extraction)
+     - one cell, as route-20
+     - 0 after 12 passes, 11,536 s at 12 threads (48 minutes shared)
+     - worst gating check +14.1 ps on the global route (route-20's flow -17.4 ps); scan shift, equiv and rtl pass on the global route
+     - `route-21 <route-21.rst>`__

@@ -158,9 +158,69 @@ window, which would leave the chip-wide skew at about the slices' own
 96.9 ps (limit 100 ps). H6 is not routed, and the flat script has not read
 it, so this rests on the global-route estimate.
 
-Detailed route
---------------
+Detailed route, ECO and final
+-----------------------------
 
-H5 is routed by ``make top-final`` (detailed route at 12 threads, ECO,
-final and GDS) on its own build folder. This section is completed when
-the run ends.
+H5 was routed and finished by ``make top-final`` on its own build folder,
+from the clone of commit 30e7f78's flow. Its stamps equal those of the
+committed flow, so ``make`` in the checkout takes this top as built.
+
+.. code-block:: text
+
+   detail_route.tcl  5_1_route_hold.odb -> 5_2_detail_route.odb   12 threads   11,536 s, 26.1 GB peak
+   route violations 0
+   eco.tcl        routed: worst slack setup SS 2.7 ps, hold FF -0.9 ps
+                  threshold-voltage swaps for hold: 2
+                  after the ECO: worst slack setup SS 2.7 ps, hold FF 2.5 ps
+   eco_hold.tcl   no hold miss, written without new cells
+   eco_route.tcl  nothing to route, written unchanged
+   final.tcl      71.88 s
+
+Violations after each pass: 24,312, 2,788, 2,006, 153, 29, 13, 12, 12, 2,
+1, 1 and 0 after the twelfth (route-20: 25,980 and 0 after fourteen). For
+its first 48 minutes the detailed route shared the machine with trial R's
+detailed route, which the make call's stop had left running, so its time
+is not comparable with route-20's 9,753 s.
+
+The flow's ECO reads port paths against a reference taken before its
+extraction, about 11 ps worse than sign-off does (run signoff-9), so its
++2.7 ps is not sign-off's figure.
+
+Sign-off checks on the routed top
+---------------------------------
+
+``signoff run signoff/rsu_top.toml --only parasitics,slack,clocks,electrical
+-j 12`` on this top (its own output folder, with ``build/rsu_top`` linked
+to H5's build folder):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 180 s
+   PASS  electrical   13 of 13 items passed, 180 s
+   PASS  slack        36 of 36 items passed, 181 s
+   setup, func SS:  +2.7 ps  u_slice3 to g_column[1].u_drain.u_skid.u_main_gate.u_icg_part17 (gating check)
+                    +3.0, +3.2 ps  the same gate's parts 15 and 16; +10.8, +15.1 ps  g_column[2]'s drain gate
+   hold, func FF:   +2.5 ps
+   setup, shift SS: +283.3 ps; hold, shift FF: +2.5 ps
+
+   PASS  clocks       16 of 16 items passed, 523 s
+   port_skew/func/SS/core_clk: 0.029629 ns (at most 0.04715), dispatch_data[1655]$_DFF_P_/CLK at 0.5425, mean 0.5722
+   slew/func/TT: 49.209 ps (at most 60), g_column[1].u_drain.u_skid.skid_data[12]$_DFF_P_/CLK; 0 of 7592 pins over
+
+Against signoff-9, the port registers lie 29.6 ps from their mean (15.5 ps
+there), the worst clock-pin slew at TT is 49.2 ps (43.8 ps) and the mean
+``core_clk`` arrival is 572.2 ps (561.6 ps).
+
+The egress gate copies, +4.8 ps in signoff-9, are no longer among the five
+worst paths of ``core_clk``, all of which end at drain gates. The drain
+gates' enables gained nothing: their clock pin now sits about 45 ps later,
+but ``g_column[1]``'s drain gate has registers over 297 um of the spine, and
+its enable, which comes from one slice's ``dr_tvalid``, now runs to copies
+up to the far end of that span through five wire buffers. It arrives at
+part 17 at 1,366 ps, against 1,317 ps at the drain gate copy that
+signoff-9 read (``g_column[2]``'s part 3). The drain enables need their logic copied
+toward each group of copies, or the copies' registers kept within one
+column, which is the next fix for finding F1.
+
+This is not a full sign-off run: DRC, LVS, ir, power, equiv, rtl, levels and
+the rest have not run on this top, and the flat scripts have not read it.

@@ -62,10 +62,13 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
   route-15 and route-20 (scripts-3) miss insertion from the port, skew and
   flat setup, as [signoff/pending](signoff/pending) lists. `make signoff`
   has not run end to end in one invocation, and no release has been made.
-- **In progress:** the committed flow builds the top of route-21, whose
-  clock gates drive their registers through one leaf buffer each. It is
-  routed but has not been through sign-off or the flat scripts; until it
-  has, the top's figures above are route-20's.
+- **In progress:** the committed flow builds the top of route-21
+  (commit 30e7f78), whose clock gates drive their registers through one
+  leaf buffer each. It is routed clean, and `signoff run --only
+  parasitics,slack,clocks,electrical` passes on it with setup +2.7 ps and
+  hold +2.5 ps, but DRC, LVS, ir, equiv and the rest, and the flat scripts,
+  have not read it. Until they have, the top's figures above are
+  route-20's. `make` in a checkout with this build takes it as built.
 
 ## Tools and tests
 
