@@ -222,5 +222,18 @@ signoff-9 read (``g_column[2]``'s part 3). The drain enables need their logic co
 toward each group of copies, or the copies' registers kept within one
 column, which is the next fix for finding F1.
 
-This is not a full sign-off run: DRC, LVS, ir, power, equiv, rtl, levels and
-the rest have not run on this top, and the flat scripts have not read it.
+A second call, ``--only equiv,rtl,levels,routing,antenna,placement``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 97 s
+   PASS  rtl          6 of 6 items passed, 126 s
+   PASS  routing      6 of 6 items passed, 1059 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   figures: die_area_um2=3.4049e+05 cell_area_um2=5791.6 wire_length_um=7.4773e+05
+
+These are not a full sign-off run: DRC, LVS, ir, power, the bench checks
+and the rest have not run on this top, and the flat scripts have not read
+it.

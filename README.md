@@ -64,10 +64,10 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
   has not run end to end in one invocation, and no release has been made.
 - **In progress:** the committed flow builds the top of route-21
   (commit 30e7f78), whose clock gates drive their registers through one
-  leaf buffer each. It is routed clean, and `signoff run --only
-  parasitics,slack,clocks,electrical` passes on it with setup +2.7 ps and
-  hold +2.5 ps, but DRC, LVS, ir, equiv and the rest, and the flat scripts,
-  have not read it. Until they have, the top's figures above are
+  leaf buffer each. It is routed clean, and sign-off's parasitics, slack,
+  clocks, electrical, placement, routing, equiv, rtl and levels checks pass
+  on it (setup +2.7 ps, hold +2.5 ps), but DRC, LVS, ir, power and the rest,
+  and the flat scripts, have not read it. Until they have, the top's figures above are
   route-20's. `make` in a checkout with this build takes it as built.
 
 ## Tools and tests
