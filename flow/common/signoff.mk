@@ -4,7 +4,10 @@ TOP_SIGNOFF ?= build/signoff/rsu_top
 SLICE_FINAL_ODB ?= build/rsu_slice/6_final.odb
 TOP_FINAL_ODB ?= build/rsu_top/6_final.odb
 SIGNOFF_RECORD ?=
-SIGNOFF_ARGS := -j $(NUM_THREADS) $(if $(SIGNOFF_RECORD),--record)
+# SIGNOFF_RELEASE=1 applies the release bars at both levels: nothing may be
+# open at either level, and the run is then the release run.
+SIGNOFF_RELEASE ?=
+SIGNOFF_ARGS := -j $(NUM_THREADS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 STA := sta -no_init -no_splash -threads $(NUM_THREADS) -exit
 STEP_DIR := $(STA_BUILD)/steps
 FAULT_DIR := $(STA_BUILD)/faults
