@@ -5,7 +5,8 @@ SLICE_FINAL_ODB ?= build/rsu_slice/6_final.odb
 TOP_FINAL_ODB ?= build/rsu_top/6_final.odb
 SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE=1 applies the release bars at both levels: nothing may be
-# open at either level, and the run is then the release run.
+# open at either level. A release compares its figures with runs/signoff.csv,
+# so signoff refuses it together with SIGNOFF_RECORD: record in a run before.
 SIGNOFF_RELEASE ?=
 SIGNOFF_ARGS := -j $(NUM_THREADS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 STA := sta -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -29,6 +30,14 @@ endef
 # $(call signoff_verdict,report)
 define signoff_verdict
 python3 -c 'import json; import sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)
+endef
+
+# One level's run. A report left by an earlier run is removed first, and the
+# verdict is read only when the run itself ended without an error, so that a
+# configuration error (exit 2, nothing written) never reads an old PASS.
+# $(call signoff_level,config,out folder)
+define signoff_level
+rm -f $(2)/report.json; signoff run $(1) $(SIGNOFF_ARGS) --out $(2) && $(call signoff_verdict,$(2)/report.json)
 endef
 
 # $(call step_summary,folder,names)
@@ -82,10 +91,8 @@ endef
 
 signoff: build/rsu_slice/6_final.gds build/rsu_top/6_final.gds
 	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR)
-	@$(call signoff_step,signoff_rsu_slice,signoff run signoff/rsu_slice.toml $(SIGNOFF_ARGS) \
-	  --out $(SLICE_SIGNOFF); $(call signoff_verdict,$(SLICE_SIGNOFF)/report.json))
-	@$(call signoff_step,signoff_rsu_top,signoff run signoff/rsu_top.toml $(SIGNOFF_ARGS) \
-	  --out $(TOP_SIGNOFF); $(call signoff_verdict,$(TOP_SIGNOFF)/report.json))
+	@$(call signoff_step,signoff_rsu_slice,$(call signoff_level,signoff/rsu_slice.toml,$(SLICE_SIGNOFF)))
+	@$(call signoff_step,signoff_rsu_top,$(call signoff_level,signoff/rsu_top.toml,$(TOP_SIGNOFF)))
 	@$(call signoff_step,scan_shift,$(MAKE) scan-shift)
 	@$(call signoff_step,reset_x,$(MAKE) reset-x)
 	@$(call signoff_step,ir_sum,$(MAKE) ir-sum)
@@ -112,12 +119,14 @@ else \
 fi
 endef
 
-FAULT_STEPS := flat_wrong_spef flat_clocks_fast_skew slvt_heavy utilization_sparse sram_power_low
+FAULT_STEPS := signoff_stale_report flat_wrong_spef flat_clocks_fast_skew slvt_heavy utilization_sparse sram_power_low
 
 # The slice's parasitics are swapped for the top's, so the per-copy read
 # names nets that the slice does not have.
 signoff-faults:
-	@rm -rf $(FAULT_DIR); mkdir -p $(FAULT_DIR)/wrong_spef/layout $(FAULT_DIR)/wrong_spef/parasitics
+	@rm -rf $(FAULT_DIR); mkdir -p $(FAULT_DIR)/wrong_spef/layout $(FAULT_DIR)/wrong_spef/parasitics $(FAULT_DIR)/stale
+	@echo '{"verdict": "PASS"}' > $(FAULT_DIR)/stale/report.json
+	@$(call fault_step,signoff_stale_report,^SIGNOFF ERROR,$(call signoff_level,tests/cases/signoff_unknown_key.toml,$(FAULT_DIR)/stale))
 	@ln -s $(abspath $(SLICE_SIGNOFF))/layout/final.v $(FAULT_DIR)/wrong_spef/layout/final.v
 	@ln -s $(abspath $(TOP_SIGNOFF))/parasitics/SS.spef $(FAULT_DIR)/wrong_spef/parasitics/SS.spef
 	@$(call fault_step,flat_wrong_spef,^ERROR parasitics of u_slice0,SIGNOFF_MODE=func CORNER=slow \
