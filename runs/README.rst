@@ -804,3 +804,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0 after 12 passes, 11,536 s at 12 threads (48 minutes shared)
      - worst gating check +14.1 ps on the global route (route-20's flow -17.4 ps); scan shift, equiv and rtl pass on the global route
      - `route-21 <route-21.rst>`__
+   * - handoff-4
+     - e334b44
+     - top
+     - hand-off views of route-21's top
+     - +2.66 (read back)
+     - n/a
+     - +2.47 (read back)
+     - n/a
+     - n/a
+     - within 0.05 ps of the flow's ECO extraction
+     - `handoff-4 <handoff-4.rst>`__
