@@ -424,7 +424,9 @@ extraction.
        check on route-21's routed top no longer lists the egress copies
        among the five worst paths, but a drain gate copy, whose enable
        from a slice now runs to copies 297 um apart, reads +2.7 ps (run
-       route-21). Still open for the drain gates.
+       route-21, and signoff-10's full run of it). Flat, that copy reads
+       -7.0 ps and the egress copy -4.3 ps (signoff-10). Still open for the
+       drain gates and, flat, for both.
    * - F2
      - The registers' target is the mean slice pin arrival plus 268 ps:
        611.6 ps at route-20's tree stage and 624.6 ps on its global route,
@@ -433,7 +435,9 @@ extraction.
      - high
      - Open. A trunk of about 280 ps, which the M6 and M7 trunk has not
        reached, or the limit listed as missed.
-     - the flat clock script on a routed top
+     - the flat clock script on a routed top: 691.0 ps on route-20
+       (scripts-3) and 707.6 ps on route-21 (signoff-10), where column 1's
+       slice pins arrive about 16 ps later
    * - F3
      - With route-20's pin spread and signoff-7's slice, the slices alone
        span 93.9 ps, and 101.9 ps with the flat run's spread in a slice. A
@@ -442,8 +446,11 @@ extraction.
      - high
      - Open. Column nodes trimmed to within about 3 ps, groups aimed at the
        centre of the slices' window, and a second, smaller trim cell for a
-       residual of about 6 ps.
-     - the flat clock script on a routed top
+       residual of about 6 ps. Aiming the top's registers 21 ps later
+       (trial H6 of route-21) keeps setup and hold on its global route
+       and was not routed.
+     - the flat clock script on a routed top: 125.8 ps chip-wide on
+       route-20 (scripts-3), 142.3 ps on route-21 (signoff-10)
 
 The review recomputed these and found them sound: hold between a skid
 buffer's main and skid banks, whose enables never clock both banks in one

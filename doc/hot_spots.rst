@@ -74,64 +74,55 @@ clock paths against 1,665 in route-11), and its instance powers add up to
 70.42 mW against 74.09 mW, on the same grid. In run signoff-6 the slice reads
 3.14 mV (0.45%) on VDD and 3.26 mV (0.47%) on VSS.
 
-**Lane channels, lane 2 (signoff-6, signoff-7).** On route-13 the worst
-drop is in lane 2's channel beside the north macro pair, at hold buffers and the
-channel's leaf clock buffers (about 113 to 123 um across and 174 to
-180 um up). The worst clock cell is ``clock_macro_15890`` on VDD (3.05 mV,
-0.44%), which clocks lane 2's macros of rows 0 and 1 from the gap between
-the pairs, and on VSS ``clock_leaf_15477`` (3.20 mV, 0.46%), a leaf buffer
-of lane 2's launch registers. Both rails are within the slice's limit, and
-nothing has been changed for this spot. On route-15 (run signoff-7) the
-worst drop is still in lane 2's channel. On VDD it lies at the gap between
-the south and north macro pairs, where the hold buffer ``hold17136`` (at
-118.9, 147.7 um) and the macro clock buffer ``clock_macro_15759``, a
-``BUFx24`` that clocks lane 2's macros of rows 0 and 1, both read 3.16 mV
-(0.45%). On VSS it is the clock tap buffer ``clock_tap_15789`` beside the
-south macro pair (at 118.4, 121.0 um), at 3.24 mV (0.46%).
+**Lane channels, lane 2 (signoff-6, signoff-7, signoff-10).** On route-13
+the worst drop is in lane 2's channel beside the north macro pair, at hold
+buffers and the channel's leaf clock buffers (about 113 to 123 um across and
+174 to 180 um up). The worst clock cell is ``clock_macro_15890`` on VDD
+(3.05 mV, 0.44%), which clocks lane 2's macros of rows 0 and 1 from the gap
+between the pairs, and on VSS ``clock_leaf_15477`` (3.20 mV, 0.46%), a leaf
+buffer of lane 2's launch registers. Both rails are within the slice's
+limit, and nothing has been changed for this spot. On route-15 (runs
+signoff-7 and signoff-10) the worst drop is still in lane 2's channel. On
+VDD it lies at the gap between the south and north macro pairs, where the
+hold buffer ``hold17136`` (at 118.9, 147.7 um) and the macro clock buffer
+``clock_macro_15759``, a ``BUFx24`` that clocks lane 2's macros of rows 0
+and 1, both read 3.16 mV (0.45%). On VSS it is the clock tap buffer
+``clock_tap_15789`` beside the south macro pair (at 118.4, 121.0 um), at
+3.24 mV (0.46%).
 
 
 Top
 ---
 
-**Slice current points (signoff-4, signoff-8, signoff-9).** Sign-off's
-``ir`` at the top feeds each slice as one current, so its worst node is the
-point where a slice takes in its current. On route-9's top, with M8 and M9
-every 8 um a rail and 576 bump source points a rail, it was 21.2 mV (3.03%)
-on VDD at ``u_slice7`` in the south-east corner and 18.0 mV (2.56%) on VSS
-at ``u_slice0`` in the north-west corner.
-On the same layout, M8 and M9 every 6 um a rail (experiment grid-2) read
-13.5 mV (1.93%) on VDD at ``u_slice5`` and 14.7 mV (2.11%) on VSS at
-``u_slice0``. The gain comes from three places: more straps a rail, more
-of the 16 um pads' strap crossings as bump sources (776 on VDD and 756 on
-VSS), and more V7 via arrays where each slice's M7 pins meet the M8
-straps. 6 um is the densest pitch that 2 um straps allow, and the top's
-flow builds it. Route-18 is the first routed top with the 6 um mesh, and
-its ``ir`` check passes in run signoff-8 with 12.40 mV (1.77%) on VDD at
-``u_slice5``, in the south row east of the die's centre, and 13.55 mV
-(1.94%) on VSS at ``u_slice0``. Sign-off reports these as 1.42% and
-1.55% at virus power, against the top's 1.8%, where signoff-4's 8 um
-mesh read 2.42% and 2.05%. Route-20 rebuilt the top from its clock tree on
-the same floorplan and grid, and its ``ir`` check in run signoff-9 reads
-the same: 12.40 mV (1.77%) on VDD at ``u_slice5`` and 13.55 mV (1.94%) on
-VSS at ``u_slice0``, or 1.42% and 1.55% at virus power. Signoff-9 ends
-SIGNOFF PASS, so these are the figures of the signed-off top.
+**Slice current points (signoff-4, grid-2, signoff-10).** Sign-off's ``ir``
+at the top feeds each slice as one current, so its worst node is the point
+where a slice takes in its current. On route-9's top, with M8 and M9 every 8
+um a rail and 576 bump source points a rail, it was 21.2 mV (3.03%) on VDD
+at ``u_slice7`` in the south-east corner and 18.0 mV (2.56%) on VSS at
+``u_slice0`` in the north-west corner. On the same layout, M8 and M9 every 6
+um a rail (experiment grid-2) read 13.5 mV (1.93%) on VDD at ``u_slice5``
+and 14.7 mV (2.11%) on VSS at ``u_slice0``. The gain comes from three
+places: more straps a rail, more of the 16 um pads' strap crossings as bump
+sources (776 on VDD and 756 on VSS), and more V7 via arrays where each
+slice's M7 pins meet the M8 straps. 6 um is the densest pitch that 2 um
+straps allow, and the top's flow builds it. On route-21's top, which carries
+this mesh, the ``ir`` check of run signoff-10 reads 12.40 mV (1.77%) on VDD
+at ``u_slice5``, in the south row east of the die's centre, and 13.55 mV
+(1.94%) on VSS at ``u_slice0`` in the north-west corner. Sign-off reports
+these as 1.42% and 1.55% at virus power, against the top's 1.8%, where
+signoff-4's 8 um mesh read 2.42% and 2.05%.
 
-**Channels between the slice columns (signoff-4, signoff-8, signoff-9).**
-Next to the slices, the vertical channels between the columns carry about
-half of the slices' drop. The worst clock cell of the top,
+**Channels between the slice columns (signoff-4, grid-2, signoff-10).** Next
+to the slices, the vertical channels between the columns carry about half of
+the slices' drop. The worst clock cell of the top,
 ``clkbuf_leaf_5_clock_tap_channel`` (at 400.9, 324.0 um in the middle
-channel of the north row), read 14.8 mV
-(2.12%) on VDD and 10.7 mV (1.52%) on VSS on the 8 um mesh, and 12.6 mV
-(1.79%) and 8.66 mV (1.24%) on the 6 um mesh of grid-2. On route-18's
-6 um mesh the channel's tap buffer, ``clock_tap_channel`` (at 400.1,
-324.3 um), is still the top's worst clock cell, at 8.56 mV (1.22%) on VDD
-and 7.62 mV (1.09%) on VSS (the top's own drop of run signoff-8, as the
-summed check reads it). On route-20's top the worst clock cells of the
-top's own drop are ringed at the same place in the maps, in the middle
-channel of the north row: the clock buffer ``clock_spine_1`` on VDD, at
-8.58 mV (1.23%), and ``clock_tap_channel`` on VSS, at 8.22 mV (1.17%),
-against 2.5% (the top's own drop of run signoff-9, as the summed check of
-run scripts-3 reads it).
+channel of the north row), read 14.8 mV (2.12%) on VDD and 10.7 mV (1.52%)
+on VSS on the 8 um mesh, and 12.6 mV (1.79%) and 8.66 mV (1.24%) on the 6 um
+mesh of grid-2. On route-21's top the worst clock cells of the top's own
+drop are ringed at the same place in the maps, in the middle channel of the
+north row: the clock buffer ``clock_spine_1`` on VDD, at 8.56 mV (1.22%),
+and ``clock_tap_channel`` on VSS, at 8.21 mV (1.17%), against 2.5% (the
+top's own drop of run signoff-10, as the summed check reads it).
 
 
 Sum of both levels
@@ -140,19 +131,17 @@ Sum of both levels
 Signed-off slice in the signed-off top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run scripts-3 sums the slice of run signoff-7 and route-20's top of run
-signoff-9, both of which end SIGNOFF PASS. The top counts each slice at the
-70.66 mW of the slice's own run, and it carries the 6 um mesh of experiment
-grid-2. At 1.25 times virus power the sum reads 10.15 mV (1.45%) on VDD and
-10.10 mV (1.44%) on VSS, against 3.0%. The worst clock cells are
+Run signoff-10 signs off the slice of route-15 and the top of route-21, and
+its IR step sums the two. The top counts each slice at the 70.66 mW of the
+slice's own run, and it carries the 6 um mesh of experiment grid-2. At 1.25
+times virus power the sum reads 10.15 mV (1.45%) on VDD and 10.10 mV
+(1.44%) on VSS, against 3.0%. The worst clock cells are
 ``u_slice4/clock_macro_15759`` at 10.14 mV (1.45%) on VDD and
 ``u_slice7/clock_macro_quarter_15764`` at 10.10 mV (1.44%) on VSS, against
 2.5%. The script lists the five worst places of each rail, at least 10 um
-apart. The first sum on a routed pair built for each other, on route-18's
-top (run signoff-8), read the same drop at each of these places. The two
-tops share their grid and count the slices at the same power.
+apart.
 
-.. list-table:: hot spots of the sum at 1.25 times virus power (signoff-7 and signoff-9, run scripts-3)
+.. list-table:: hot spots of the sum at 1.25 times virus power (run signoff-10)
    :header-rows: 1
 
    * - rail
@@ -177,7 +166,7 @@ tops share their grid and count the slices at the same power.
      - 3.16
      - 10.13 mV (1.45%)
    * - VDD
-     - 789.3, 8.4
+     - 791.4, 8.4
      - ``u_slice7/u_buffer.u_sram_r3_l3.u_macro``
      - ``fakeram_256x64``
      - 8.69
@@ -219,7 +208,7 @@ tops share their grid and count the slices at the same power.
      - 1.46
      - 9.72 mV (1.39%)
    * - VSS
-     - 789.3, 367.0
+     - 793.5, 367.0
      - ``u_slice6/u_buffer.u_sram_r1_l3.u_macro``
      - ``fakeram_256x64``
      - 8.20
@@ -237,11 +226,10 @@ The top's part is highest at the macros in the die's corners, and the
 slice's part is highest in lane 2's channel, so the spots fall into the
 groups below. The earlier figures given for each are those of the same
 place in the sums of run ir-maps-1, which held route-13's slice (run
-signoff-6) in route-9's top, fed at route-4's slice power. Between those
-sums and this one the 6 um mesh of experiment grid-2 was built into the
-routed tops (route-18 and route-20), and the top now counts the slice's
-own power. No spot is over a limit, so nothing else has been changed for
-them.
+signoff-6) in route-9's top, fed at route-4's slice power. Since those
+sums the 6 um mesh of experiment grid-2 has been built into the routed
+tops, and the top counts the slice's own power. No spot is over a limit, so
+nothing else has been changed for them.
 
 **Lane 2's channel at the gap between the macro pairs, VDD.** The first,
 second and fifth VDD spots lie in lane 2's channel at the gap between the
@@ -257,9 +245,9 @@ the 6 um mesh of grid-2, the sum at this place read 10.60 mV (1.51%) in
 ir-maps-1). On the 8 um top it stayed below the fifth VDD spot, 1.88%. It
 now reads 10.15 mV (1.45%) at the hold buffer and 10.14 mV (1.45%) at the
 clock buffer in ``u_slice4``, the worst clock cell of the sum, and 9.87 mV
-(1.41%) in ``u_slice0``. The slice's part is about the same (3.05 to 3.16 mV), and the top's part
-fell from 7.55 to 6.99 mV, about in proportion to the slice power that the
-top counts (76.88 to 70.66 mW).
+(1.41%) in ``u_slice0``. The slice's part is about the same (3.05 to
+3.16 mV), and the top's part fell from 7.55 to 6.99 mV, about in proportion
+to the slice power that the top counts (76.88 to 70.66 mW).
 
 **Lane 3's north macros in the east corners, VDD.** The third and fourth
 VDD spots are the macro ``u_sram_r3_l3``, the east macro of lane 3's north
@@ -277,8 +265,8 @@ slice at 70.66 mW gives 8.69 mV.
 and second VSS spots are the clock buffer ``clock_macro_quarter_15764``, a
 ``BUFx16f`` in lane 3's channel beside the south macro pair, near the gap
 between the pairs, which drives the four macro clock buffers of lanes 2
-and 3. They
-stand in ``u_slice7`` and ``u_slice6`` at the die's east corners and read
+and 3. They stand in ``u_slice7`` and ``u_slice6`` at the die's east
+corners and read
 10.10 mV (1.44%) and 10.09 mV (1.44%), of which the slice gives 2.66 mV.
 This is the worst clock cell of the VSS sum. In the earlier sums the place
 stayed below the fifth VSS spot, 2.05% on the 8 um top and 1.54% on
@@ -330,8 +318,7 @@ was built on route-4's slice, and it counts each copy at that slice's
 70.42 mW. The script therefore kept the top's part at 76.88 mW a copy
 (``--other-slice``) and added the newer slice's own drop. Grid-2's top is
 route-9's layout with its grid rebuilt in the experiment, not a routed top.
-The sums on the slice of signoff-7 with the tops of signoff-8 and signoff-9
-need no such option.
+The sum of run signoff-10 needs no such option.
 
 
 Figures and maps
@@ -369,7 +356,7 @@ Figures and maps
      - 0.75%
      - 0.45%
      - 0.46%
-     - signoff-7
+     - signoff-7, signoff-10
    * - top, M8 and M9 every 8 um
      - 2.25%
      - 3.03%
@@ -380,16 +367,11 @@ Figures and maps
      - 1.93%
      - 2.11%
      - grid-2
-   * - top, M8 and M9 every 6 um, route-18
+   * - top, M8 and M9 every 6 um, route-21
      - 2.25%
      - 1.77%
      - 1.94%
-     - signoff-8
-   * - top, M8 and M9 every 6 um, route-20
-     - 2.25%
-     - 1.77%
-     - 1.94%
-     - signoff-9
+     - signoff-10
    * - sum, slice of signoff-1, 8 um top
      - 3.0%
      - 2.91%
@@ -410,16 +392,11 @@ Figures and maps
      - 1.56%
      - 1.57%
      - ir-maps-1
-   * - sum, slice of signoff-7, top of signoff-8
+   * - sum, slice of route-15, top of route-21
      - 3.0%
      - 1.45%
      - 1.44%
-     - signoff-8
-   * - sum, slice of signoff-7, top of signoff-9
-     - 3.0%
-     - 1.45%
-     - 1.44%
-     - scripts-3
+     - signoff-10
    * - worst clock cell in the sum, slice of signoff-1, 8 um top
      - 2.5%
      - 2.91%
@@ -435,38 +412,36 @@ Figures and maps
      - 1.51%
      - 1.57%
      - ir-maps-1
-   * - worst clock cell in the sum, slice of signoff-7, top of signoff-8
+   * - worst clock cell in the sum, slice of route-15, top of route-21
      - 2.5%
      - 1.45%
      - 1.44%
-     - signoff-8
-   * - worst clock cell in the sum, slice of signoff-7, top of signoff-9
-     - 2.5%
-     - 1.45%
-     - 1.44%
-     - scripts-3
+     - signoff-10
 
-Each sum was taken by ``make ir-sum`` on the outputs of the two sign-off
-runs. That of signoff-7 and signoff-8 is recorded with run signoff-8, and
-that of signoff-7 and signoff-9 with run scripts-3.
+Each sum was taken by ``make ir-sum`` on the outputs of the sign-off runs
+named. That of run signoff-10 is a step of the same ``make signoff``.
 
 The maps are drawn at 1.25 times virus power with the scale ending at the
 limit, magenta over it, and the worst clock cell ringed. Those of the
-signed-off slice and the signed-off top of route-20 are:
+signed-off slice and top (run signoff-10) are:
 
 - the slice alone, ``runs/pictures/slice_ir_VDD_signoff-7_125.png`` and
-  ``runs/pictures/slice_ir_VSS_signoff-7_125.png``
-- the top alone, ``runs/pictures/top_ir_VDD_signoff-9_125.png`` and
-  ``runs/pictures/top_ir_VSS_signoff-9_125.png``
-- the sum, ``runs/pictures/top_ir_sum_VDD_signoff-7_signoff-9_125.png`` and
-  ``runs/pictures/top_ir_sum_VSS_signoff-7_signoff-9_125.png``
+  ``runs/pictures/slice_ir_VSS_signoff-7_125.png``, drawn from run
+  signoff-7, whose slice and figures signoff-10 repeats
+- the top alone, ``runs/pictures/top_ir_VDD_signoff-10_125.png`` and
+  ``runs/pictures/top_ir_VSS_signoff-10_125.png``
+- the sum, ``runs/pictures/top_ir_sum_VDD_signoff-10_125.png`` and
+  ``runs/pictures/top_ir_sum_VSS_signoff-10_125.png``
 
 The maps of the earlier runs are in the same folder:
 ``slice_ir_VDD_signoff-6_125.png`` and ``slice_ir_VSS_signoff-6_125.png``
 for the slice, ``top_ir_VDD_signoff-4_125.png``,
 ``top_ir_VSS_signoff-4_125.png``, ``top_ir_VDD_grid-2_125.png``,
-``top_ir_VSS_grid-2_125.png``, ``top_ir_VDD_signoff-8_125.png`` and
-``top_ir_VSS_signoff-8_125.png`` for the top alone, and
+``top_ir_VSS_grid-2_125.png``, ``top_ir_VDD_signoff-8_125.png``,
+``top_ir_VSS_signoff-8_125.png``, ``top_ir_VDD_signoff-9_125.png`` and
+``top_ir_VSS_signoff-9_125.png`` for the top alone, and
+``top_ir_sum_VDD_signoff-7_signoff-9_125.png``,
+``top_ir_sum_VSS_signoff-7_signoff-9_125.png``,
 ``top_ir_sum_VDD_signoff-7_signoff-8_125.png``,
 ``top_ir_sum_VSS_signoff-7_signoff-8_125.png``,
 ``top_ir_sum_VDD_signoff-6_signoff-4_125.png``,
@@ -478,8 +453,8 @@ for the slice, ``top_ir_VDD_signoff-4_125.png``,
 Open
 ----
 
-Both levels are signed off on their own (runs signoff-7 and signoff-9), and
-the summed check passes on the pair with every clock cell within its limit
-(run scripts-3), so no hot spot is open. The summed check before routing
-(placed slice with its tree and a placed top) has not run, since sign-off's
-power check needs routed wires to extract.
+Both levels pass sign-off in run signoff-10, and the summed check in the
+same run passes with every clock cell within its limit, so no hot spot is
+open. The summed check before routing (placed slice with its tree and a
+placed top) has not run, since sign-off's power check needs routed wires to
+extract.

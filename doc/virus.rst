@@ -19,11 +19,11 @@ full sign-off run. The top counts each slice with the power of the slice
 run that it finds beside its own folder by the digest of the slice's GDS,
 so the slice runs first and with ``lvs``, which reads that GDS.
 
-The slice's figures below come from run signoff-7, the passing sign-off of
-the slice of run route-15. The top's figures come from run signoff-9, the
-passing sign-off of the top of run route-20, which was routed on that
-slice's views. Its power check counts each slice at the 70.66 mW of
-signoff-7. Macro power rests on the abstract ``fakeram_256x64``
+The figures below come from run signoff-10, which signs off the slice of
+run route-15 and the top of run route-21, routed on that slice's views. It
+read the same slice as run signoff-7, and the slice's figures are equal in
+both runs. The top's power check counts each slice at the 70.66 mW of the
+slice's own run. Macro power rests on the abstract ``fakeram_256x64``
 model, so every figure that includes it is an estimate.
 
 
@@ -41,13 +41,13 @@ time 0 to its end. No narrower window is configured.
      - window
      - content
    * - slice
-     - 17,206.8 ns, 18,227 cycles of ``core_clk`` at 0.944 ns (signoff-7)
+     - 17,206.8 ns, 18,227 cycles of ``core_clk`` at 0.944 ns
      - BIST engine active (``bist_active``) in 92.9% of the window, loop
        mode (``ctl_bist_loop``) from 221 ns to 3,997 ns by the bench's
        figures, and traffic before and after BIST
    * - top
      - 8,259.5 ns, 8,758 cycles of ``core_clk`` at 0.943 ns and 825 of
-       ``reg_clk`` at 10 ns (signoff-9)
+       ``reg_clk`` at 10 ns
      - loop mode (``ctl_bist_loop`` at each slice) in 47.3% of the window,
        from 1,344 ns to 5,219 ns by the bench's figures, with traffic
        before and after
@@ -61,8 +61,9 @@ Toggle rates
 
 Rates are transitions per ``core_clk`` cycle, averaged over the pins of each
 group and over the window of the level's run. A clock pin reads 2.0, and a
-net that changes in every cycle reads 1.0. The slice's rates come from
-run signoff-7.
+net that changes in every cycle reads 1.0. The slice's rates were taken
+from the activity of run signoff-7. Those of the macro pins were read again
+from signoff-10's activity and are the same.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,7 @@ The address counts in binary and steps every second cycle, and a read
 returns data that rarely differs from the read before, so addresses and
 read data toggle far less than the write data (run sram-1).
 
-The top's rates come from the activity of run signoff-9. The BIST runs
+The top's rates come from the activity of run signoff-10. The BIST runs
 inside the slices, so the top's own registers toggle little, and the
 ingress traffic is shared among the eight slices' write ports.
 
@@ -148,10 +149,10 @@ ingress traffic is shared among the eight slices' write ports.
      - 7,592
      - 0.020
      - 0.991
-   * - gated clocks (outputs of the 20 clock gates and of the 36 copies
-       that the flow places by region)
-     - 56
-     - 0.122
+   * - gated clocks (outputs of the 20 clock gates and of the 231 copies
+       that the flow adds)
+     - 251
+     - 0.119
      - 0.313
    * - slice write data (``wr_tdata`` of the eight slices)
      - 2,048
@@ -177,9 +178,8 @@ Macros
 An access is a cycle with ``ce_in`` high. Each macro's power is its
 Liberty power in the power check's table plus the 0.01 mW that the slice's
 sign-off configuration adds to each macro (``power.macro_mw``), which
-``scripts/sram_power.py`` judges against the specification's 3.0 mW. On
-signoff-7 it passes with 3.002 to 3.004 mW, as it does again in run
-scripts-3.
+``scripts/sram_power.py`` judges against the specification's 3.0 mW. In
+run signoff-10 it passes with 3.002 to 3.004 mW.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ scripts-3.
      - 7,752
      - 3.002
 
-In signoff-7 the Liberty charges each macro 2.86 mW of internal power,
+In signoff-10 the Liberty charges each macro 2.86 mW of internal power,
 0.001 to 0.003 mW of switching power and 0.129 mW of leakage. Of the
 internal power, 2.853 mW is at the clock pin (run sram-1), so a macro's
 power hardly depends on the access pattern.
@@ -274,19 +274,17 @@ Total power
    * - slice (macros 48.04, clock 5.88, registers 8.73, other logic 8.01)
      - 70.66
      - 88.33
-     - signoff-7
-   * - die, with each slice at the 70.66 mW of signoff-7 and the top's
-       own cells at 6.34 mW (clock 2.37, registers 1.74, other logic 2.23)
-     - 571.64
-     - 714.55
-     - signoff-9
+     - signoff-10
+   * - die, with each slice at 70.66 mW and the top's own cells at
+       7.44 mW (clock 3.55, registers 1.73, other logic 2.16)
+     - 572.75
+     - 715.94
+     - signoff-10
 
 The slice's macro figure is the Liberty power of the sixteen macros,
 47.88 mW, plus 0.16 mW added by the configuration. The die's slice part is
-565.30 mW, eight times the slice's run. The top of run route-18 read
-571.33 mW with 6.03 mW in its own cells (run signoff-8), and the earlier top
-of run signoff-4, built on the slice of run route-4 and counting each copy
-at 76.88 mW, read 621.06 mW. Power is taken at the typical corner in
-``func``, from activity without cell delays, so glitch power is left out.
+565.30 mW, eight times the slice's run. Power is taken at the typical
+corner in ``func``, from activity without cell delays, so glitch power is
+left out.
 The IR limits are applied at virus power, where 3% at 1.25 times becomes
 2.4%, as the specification derives under Power grid and IR drop.

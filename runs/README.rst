@@ -815,3 +815,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - within 0.05 ps of the flow's ECO extraction
      - `handoff-4 <handoff-4.rst>`__
+   * - signoff-10
+     - e334b44
+     - both
+     - ``make signoff`` in one invocation on route-15's slice and route-21's top, nothing rebuilt
+     - +2.7 (top, SS); flat -37.7
+     - 0; flat -130.5
+     - +2.5 (top, FF); flat -0.7
+     - n/a
+     - no judged marker
+     - SIGNOFF PASS at both levels; scan shift, reset-x, IR sum, SLVT, utilization and SRAM power pass; the four flat timing steps and the flat clock step fail (insertion from the port 707.6 ps, chip-wide skew 142.3 ps)
+     - `signoff-10 <signoff-10.rst>`__
