@@ -14,3 +14,4 @@ drain spine.
    virus
    hot_spots
    design_review
+   release

@@ -167,7 +167,10 @@ ps in scripts-3 and 345 ps for column 0 in both runs. ``clock_column1``
 drives the same four loads as the other column buffers (two tap chains and
 two slice pins) but reads 18.8 fF and 86 ps at SS, against 10.8 fF and 50
 ps for ``clock_column2``. The extra load is in its routed net, which was not
-traced further. Route-21's flow did not change the trunk, so the trunk's
+traced further. The first buffer of column 1's register tap chain stands 44
+um east of the column buffer, against 3 and 1 um in columns 0 and 2, but
+column 3's stands 51 um away and its slices arrive about 12 ps earlier than
+column 1's, so that placement alone does not explain it. Route-21's flow did not change the trunk, so the trunk's
 balance rests on how each route lays these nets.
 
 The flat setup misses are ``scan_in`` ports in func mode into the slices'

@@ -11,7 +11,7 @@ the slice `rsu_slice` is hardened once and placed eight times in the top
 
 ![routed slice](runs/pictures/slice_final_route-15.png)
 
-The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-20` (without its M8 and M9 straps) in [runs/pictures/top_final_route-20.png](runs/pictures/top_final_route-20.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-21` (without its M8 and M9 straps) in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
@@ -36,39 +36,38 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | slice detailed route | no violation | 0 after 49 passes, 4,597 s at 14 threads | `route-15` | 5534f78 |
 | slice static drop, virus power | 0.6% per rail | VDD 0.361%, VSS 0.370% | `signoff-7` | ea18b08 |
 | slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.66 mW | `signoff-7` | ea18b08 |
-| slice utilization (project script) | 54% | 53.12% | `scripts-3` | 1be9d5b |
-| SLVT share | at most 32% | slice 7.1%, top 5.0% | `scripts-3` | 1be9d5b |
-| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff-7` | ea18b08 |
-| top trunk to the slice pins, at SS | 330 ps | about 338 to 347 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script on route-20); 348.2 to 365.3 ps on the global route | `scripts-3`, `route-20` | 1be9d5b, 117f6e6 |
-| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 9.8 ps on the global route (route-20) | `route-20` | 117f6e6 |
-| top setup and hold, extracted, sign-off | not negative | +3.0 ps at SS (a gate copy's enable), +2.7 ps at FF | `signoff-9` | 1be9d5b |
-| top detailed route | no violation | 0 after 14 passes, 9,753 s at 12 threads | `route-20` | 117f6e6 |
-| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A) | `signoff-9` | 1be9d5b |
-| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-9` | 1be9d5b |
-| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `scripts-3` | 1be9d5b |
-| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps, not negative | 691.0 ps, 125.8 ps chip-wide (84.8 ps in a slice), setup -26.2 ps, hold +1.8 ps | `scripts-3` | 1be9d5b |
-| die power, virus run (estimate) | | 571.64 mW | `signoff-9` | 1be9d5b |
+| slice utilization (project script) | 54% | 53.12% | `signoff-10` | e334b44 |
+| SLVT share | at most 32% | slice 7.1%, top 4.6% | `signoff-10` | e334b44 |
+| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, in `make signoff`; 29 with the release bars | `signoff-10`, `release-1` | e334b44 |
+| top trunk to the slice pins, at SS | 330 ps | about 345 to 362 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-10` | e334b44 |
+| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 29.6 ps, mean 572.2 ps | `signoff-10` | e334b44 |
+| top setup and hold, extracted, sign-off | not negative | +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF | `signoff-10` | e334b44 |
+| top detailed route | no violation | 0 after 12 passes, 11,536 s at 12 threads | `route-21` | 30e7f78 |
+| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A), in `make signoff`; RELEASE_TOP_README | `signoff-10`, `release-1` | e334b44 |
+| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-10` | e334b44 |
+| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `signoff-10` | e334b44 |
+| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps | `signoff-10`, `scripts-3` | e334b44, 1be9d5b |
+| die power, virus run (estimate) | | 572.75 mW | `signoff-10` | e334b44 |
 | continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,355 s on two cores beside a detailed route, 9 of 9 (`ci-6`) | `ci-6` | 117f6e6 |
 
 ## Status
 
-- **Closed:** the slice is signed off (signoff-7 on route-15, commit
-  ea18b08, SIGNOFF PASS with 28 checks). The top of route-20 is signed off
-  at its own level (signoff-9, commit 1be9d5b, SIGNOFF PASS with 29
-  checks). The summed IR drop, SRAM power, SLVT share and scan shift pass.
-  The hand-off views, the integration notes, the hot-spot note and the virus
-  summary are built from these two layouts.
-- **Open:** the design is not signed off as a whole. The flat scripts on
-  route-15 and route-20 (scripts-3) miss insertion from the port, skew and
-  flat setup, as [signoff/pending](signoff/pending) lists. `make signoff`
-  has not run end to end in one invocation, and no release has been made.
-- **In progress:** the committed flow builds the top of route-21
-  (commit 30e7f78), whose clock gates drive their registers through one
-  leaf buffer each. It is routed clean, and sign-off's parasitics, slack,
-  clocks, electrical, placement, routing, equiv, rtl and levels checks pass
-  on it (setup +2.7 ps, hold +2.5 ps), but DRC, LVS, ir, power and the rest,
-  and the flat scripts, have not read it. Until they have, the top's figures above are
-  route-20's. `make` in a checkout with this build takes it as built.
+Release 1.0 (see [doc/release.rst](doc/release.rst)) is the slice of
+route-15 and the top of route-21, built by the flow of commit e334b44.
+
+- **Closed:** both levels are signed off on their own. `make signoff`
+  (run signoff-10) gives SIGNOFF PASS at the slice and at the top, and the
+  release runs with `--release` (run release-1) pass at both. Scan shift,
+  reset, the summed IR drop, SLVT share, utilization and SRAM power pass.
+  The hand-off views, integration notes, hot-spot note and virus summary
+  are built from these layouts.
+- **Open:** the design is not signed off as a whole. The flat scripts,
+  which read both levels together, miss insertion from the port (707.6
+  ps, limit 595), skew (84.8 ps in a slice, limit 80; 142.3 ps chip-wide,
+  limit 100), flat setup (-37.7 ps) and flat hold (-0.7 ps), as
+  [signoff/pending](signoff/pending) lists with three attempts each. The
+  top's drain gate copies hold setup by 2.7 ps only, and the slice's
+  scan-enable slew is 0.3136 ns at FF against the 0.29 ns aimed at.
 
 ## Tools and tests
 
