@@ -826,3 +826,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - no judged marker
      - SIGNOFF PASS at both levels; scan shift, reset-x, IR sum, SLVT, utilization and SRAM power pass; the four flat timing steps and the flat clock step fail (insertion from the port 707.6 ps, chip-wide skew 142.3 ps)
      - `signoff-10 <signoff-10.rst>`__
+   * - release-1
+     - e334b44
+     - both
+     - ``signoff run --release`` at each level on signoff-10's layouts
+     - +2.7 (top, SS)
+     - 0
+     - +2.5 (top, FF)
+     - n/a
+     - no judged marker
+     - SIGNOFF PASS with the release bars: slice 29 checks, top 30, each level's record compared (18 of 18)
+     - `release-1 <release-1.rst>`__

@@ -43,7 +43,7 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 29.6 ps, mean 572.2 ps | `signoff-10` | e334b44 |
 | top setup and hold, extracted, sign-off | not negative | +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF | `signoff-10` | e334b44 |
 | top detailed route | no violation | 0 after 12 passes, 11,536 s at 12 threads | `route-21` | 30e7f78 |
-| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A), in `make signoff`; RELEASE_TOP_README | `signoff-10`, `release-1` | e334b44 |
+| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A), in `make signoff`; 30 with the release bars | `signoff-10`, `release-1` | e334b44 |
 | top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-10` | e334b44 |
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `signoff-10` | e334b44 |
 | flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps | `signoff-10`, `scripts-3` | e334b44, 1be9d5b |
