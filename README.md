@@ -66,8 +66,11 @@ route-15 and the top of route-21, built by the flow of commit e334b44.
   ps, limit 595), skew (84.8 ps in a slice, limit 80; 142.3 ps chip-wide,
   limit 100), flat setup (-37.7 ps) and flat hold (-0.7 ps), as
   [signoff/pending](signoff/pending) lists with three attempts each. The
-  top's drain gate copies hold setup by 2.7 ps only, and the slice's
+  top's drain gate copies meet setup by 2.7 ps only, and the slice's
   scan-enable slew is 0.3136 ns at FF against the 0.29 ns aimed at.
+  signoff-10 took both layouts as built, since every stage stamp matched
+  the committed flow; a rebuild from an empty build folder has not run
+  in one invocation.
 
 ## Tools and tests
 
