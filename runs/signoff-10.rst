@@ -163,15 +163,38 @@ Route-21 reads worse than route-20 on every flat figure:
 
 The insertion and skew misses come from column 1. The pins of ``u_slice2``
 and ``u_slice3`` are reached about 362 ps from the port, against about 346
-ps in scripts-3 and 345 ps for column 0 in both runs. ``clock_column1``
-drives the same four loads as the other column buffers (two tap chains and
-two slice pins) but reads 18.8 fF and 86 ps at SS, against 10.8 fF and 50
-ps for ``clock_column2``. The extra load is in its routed net, which was not
-traced further. The first buffer of column 1's register tap chain stands 44
-um east of the column buffer, against 3 and 1 um in columns 0 and 2, but
-column 3's stands 51 um away and its slices arrive about 12 ps earlier than
-column 1's, so that placement alone does not explain it. Route-21's flow did not change the trunk, so the trunk's
-balance rests on how each route lays these nets.
+ps in scripts-3 and 345 ps for column 0 in both runs. A probe on the
+routed top's own extraction (``signoff-10/trunk.tcl``, output in
+``signoff-10/trunk.txt``) finds two causes:
+
+.. code-block:: text
+
+   clock_column1/A          311.8 ps, slew 113.2 ps
+   clock_column1/Y          361.7 ps, slew  25.1 ps
+   clock_column2/A          311.0 ps, slew  59.6 ps
+   clock_column2/Y          350.8 ps, slew  18.4 ps
+   Net clock_west_net
+    Wire capacitance: 40.51
+   Net clock_east_net
+    Wire capacitance: 31.11
+   clock_column1          at (299.4, 212.8)
+   clock_tap1_delay1      at (343.6, 220.3)
+
+- The west side's net, from ``clock_west`` to columns 0 and 1, carries
+  40.5 fF of wire against 31.1 fF on the east side, which is laid out the
+  same way. It reaches column 1's buffer with a slew of 113 ps (column 2:
+  60 ps). Why its route is longer was not traced.
+- The first delay stage of the register taps in columns 1 and 3 was
+  legalized 44 and 51 um from its column buffer (columns 0 and 2: 3 and
+  1 um), which adds about 8 fF to those column nets (12.6 against 4.6 to
+  4.9 fF of wire). Column 1's buffer then takes 50 ps, against 40 to 45 ps
+  in the other columns. Column 3 has the same load, but its input is
+  faster, so its slices arrive about 12 ps earlier than column 1's.
+
+Route-21's flow did not change the trunk, so these are differences in how
+its placement and route laid the same trunk. Keeping each tap's first
+stage beside its column buffer and the two side nets equal are the fixes
+that follow, and neither has been tried.
 
 The flat setup misses are ``scan_in`` ports in func mode into the slices'
 ingress skid registers (-37.7 ps into ``u_slice7``, -36.7 ps into
