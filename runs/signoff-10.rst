@@ -183,7 +183,20 @@ routed top's own extraction (``signoff-10/trunk.tcl``, output in
 - The west side's net, from ``clock_west`` to columns 0 and 1, carries
   40.5 fF of wire against 31.1 fF on the east side, which is laid out the
   same way. It reaches column 1's buffer with a slew of 113 ps (column 2:
-  60 ps). Why its route is longer was not traced.
+  60 ps). The router laid about half of it on M4 and M5, where route-20
+  had it on M6 and M7 (``signoff-10/trunk_wires.py``, output in
+  ``signoff-10/trunk_wires.txt``):
+
+  .. code-block:: text
+
+     route-21  clock_west_net M3 0.6 um M4 105.2 um M5 33.2 um M6 96.1 um
+     route-21  clock_east_net M2 1.9 um M3 0.1 um M4 0.1 um M5 3.8 um M6 199.4 um M7 6.8 um
+     route-20  clock_west_net M2 0.1 um M3 0.4 um M4 0.4 um M5 0.1 um M6 201.1 um M7 39.5 um
+     route-20  clock_east_net M2 1.4 um M3 1.7 um M4 31.8 um M5 6.2 um M6 168.2 um M7 5.0 um
+
+  The flow's settings give clock nets M6 and M7 (``set_routing_layers
+  -clock``), yet the routed west net runs 105 um on M4. Whether the global
+  route or the detailed route left that range was not traced.
 - The first delay stage of the register taps in columns 1 and 3 was
   legalized 44 and 51 um from its column buffer (columns 0 and 2: 3 and
   1 um), which adds about 8 fF to those column nets (12.6 against 4.6 to
@@ -193,7 +206,7 @@ routed top's own extraction (``signoff-10/trunk.tcl``, output in
 
 Route-21's flow did not change the trunk, so these are differences in how
 its placement and route laid the same trunk. Keeping each tap's first
-stage beside its column buffer and the two side nets equal are the fixes
+stage beside its column buffer and the trunk on M6 and M7 are the fixes
 that follow, and neither has been tried.
 
 The flat setup misses are ``scan_in`` ports in func mode into the slices'
