@@ -195,8 +195,10 @@ routed top's own extraction (``signoff-10/trunk.tcl``, output in
      route-20  clock_east_net M2 1.4 um M3 1.7 um M4 31.8 um M5 6.2 um M6 168.2 um M7 5.0 um
 
   The flow's settings give clock nets M6 and M7 (``set_routing_layers
-  -clock``), yet the routed west net runs 105 um on M4. Whether the global
-  route or the detailed route left that range was not traced.
+  -clock``), yet the routed west net runs 105 um on M4, and the global
+  route's guides already hold 107.7 um of it on M4 (``trunk_guides.py``,
+  output in ``signoff-10/trunk_guides.txt``). Why the global router left
+  that range for this net was not traced.
 - The first delay stage of the register taps in columns 1 and 3 was
   legalized 44 and 51 um from its column buffer (columns 0 and 2: 3 and
   1 um), which adds about 8 fF to those column nets (12.6 against 4.6 to
