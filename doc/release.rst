@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of Moorland-RSU is the slice ``rsu_slice`` of run route-15 and
 the top ``rsu_top`` of run route-21, built on that slice's views, with the
 RTL, constraints, flow and sign-off configurations of commit e334b44. The
-flow has not changed since route-21 (commit 30e7f78), and ``make signoff``
-and ``make handoff`` in a clean checkout rebuild both levels from it. That
+flow of that commit is route-21's (commit 30e7f78), and ``make signoff``
+and ``make handoff`` in a clean checkout of it rebuild both levels. That
 rebuild has not been run for this release. An earlier rebuild of route-20
 by make repeated its tree stage exactly but not its global route (trial R
 of route-21), so a rebuilt layout can differ from the released one in

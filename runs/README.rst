@@ -837,3 +837,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - no judged marker
      - SIGNOFF PASS with the release bars: slice 29 checks, top 30, each level's record compared (18 of 18)
      - `release-1 <release-1.rst>`__
+   * - trunk-1
+     - (this commit)
+     - top
+     - global-route stage again on route-21's tree, trunk guides printed; trunk cells held FIRM
+     - +14.0 (was +10.3)
+     - n/a
+     - +0.6 before the hold rounds (was -3.1)
+     - as route-21
+     - n/a
+     - west trunk net 143.0 um on M4 and M5 after the incremental route, 3.4 um with the fix
+     - `trunk-1 <trunk-1.rst>`__

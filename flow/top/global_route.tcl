@@ -44,6 +44,26 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The trunk's cells, and every cell on a trunk net, are held in place. An
+# incremental route after detailed_placement reroutes each net whose pins
+# moved without the clock layer range, and route-21 lost half its west
+# trunk net and its spine net to M4 and M5 that way (run trunk-1).
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(root|spine|west|east|column)[0-9_]*$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set cell [$iterm getInst]
+    if {[$cell getPlacementStatus] eq "PLACED"} {
+      $cell setPlacementStatus FIRM
+    }
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental

@@ -71,6 +71,12 @@ route-15 and the top of route-21, built by the flow of commit e334b44.
   signoff-10 took both layouts as built, since every stage stamp matched
   the committed flow; a rebuild from an empty build folder has not run
   in one invocation.
+- **In progress:** the top's global-route stage now holds the trunk's
+  cells in place, so that its incremental route keeps the trunk on M6 and
+  M7 (run trunk-1: setup +14.0 ps and hold +0.6 ps on route-21's tree,
+  against +10.3 and -3.1 ps). The top has not been routed with it, so
+  `make` in main now rebuilds the top from that stage and no longer gives
+  release 1.0's top.
 
 ## Tools and tests
 
