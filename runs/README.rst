@@ -838,7 +838,7 @@ of the sign-off runs, written by ``signoff run --record``.
      - SIGNOFF PASS with the release bars: slice 29 checks, top 30, each level's record compared (18 of 18)
      - `release-1 <release-1.rst>`__
    * - trunk-1
-     - (this commit)
+     - 347f86c
      - top
      - global-route stage again on route-21's tree, trunk guides printed; trunk cells held FIRM
      - +14.0 (was +10.3)
