@@ -218,10 +218,15 @@ SLICE_TREE_BUILT ?= 1
 # clock arrival at SS of the slice's registers. The slice's view gives only
 # its shortest and longest clock-tree paths: for route-15 the longest is
 # 316.5 ps, while sign-off reads its 9,479 registers at 237.7 to 314.5 ps,
-# mean 268.2 ps (run signoff-7). The figure of the signed-off slice stands
-# here, in ps; SLICE_INSERTION=view balances to the view's longest path
-# instead. A slice rebuilt with another tree needs its own figure here.
-SLICE_INSERTION ?= 268
+# mean 268.2 ps (run signoff-7). In the flat timing of the whole chip the
+# slices' registers arrive later than that behind the routed pins: run
+# scripts-3 reads them at 594.1 to 691.0 ps from the port, mean 635.4 ps,
+# about 21 ps after the pins plus 268 ps, and its top registers, aimed 21 ps
+# early, set the chip-wide skew. The figure stands here, in ps, as the
+# slice's own mean plus that 21 ps (trial H6 of run route-21);
+# SLICE_INSERTION=view balances to the view's longest path instead. A slice
+# rebuilt with another tree needs its own figure here.
+SLICE_INSERTION ?= 289
 $(TOP_BUILD)/%: export FINISH_SETTINGS = $(FLOW_DIR)/top/finish.tcl
 $(TOP_BUILD)/%: export SLICE_TREE_BUILT := $(SLICE_TREE_BUILT)
 $(TOP_BUILD)/%: export SLICE_INSERTION := $(SLICE_INSERTION)
