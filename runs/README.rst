@@ -848,3 +848,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - west trunk net 143.0 um on M4 and M5 after the incremental route, 3.4 um with the fix
      - `trunk-1 <trunk-1.rst>`__
+   * - trunk-2
+     - 21b6ed0
+     - top
+     - tree stage and global route, trials: delay chains in chain order; taps put back after the tree builder moved them, and balanced again after the repair
+     - +6.0 at global route (route-22: +12.4)
+     - 0
+     - +12.1 after the hold rounds
+     - no congestion report written (route-22's first pass: one g-cell, 24 of 23 tracks, at column 2's tap stages)
+     - n/a
+     - the builder moves taps 41 to 109 um towards their sinks; put back, the slice pins read 331.4 to 336.4 ps at the tree stage (H6: 338.8 to 349.8); not taken into the flow
+     - `trunk-2 <trunk-2.rst>`__
