@@ -859,3 +859,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - the builder moves taps 41 to 109 um towards their sinks; put back, the slice pins read 331.4 to 336.4 ps at the tree stage (H6: 338.8 to 349.8); not taken into the flow
      - `trunk-2 <trunk-2.rst>`__
+   * - route-22
+     - 7c6b167
+     - top
+     - final: trunk held FIRM at global route (trunk-1) and registers aimed at the slice pins plus 289 ps (H6), on route-15's slice
+     - +4.6 (ECO extraction; routed -24.9)
+     - 0
+     - +4.0 (ECO extraction)
+     - one g-cell in the first global-route pass
+     - 0 after 33 iterations, 7,951 s at 12 threads
+     - spine and west trunk nets on M6 and M7 (M4: 2.3 and 0.8 um, route-21: 96.9 and 105.2 um)
+     - `route-22 <route-22.rst>`__
