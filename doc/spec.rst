@@ -754,11 +754,12 @@ inside a slice. The routed top's trunk takes 321 to 325 ps to the slice pins
 (run route-9), so the trunk is budgeted at 330 ps and the slice's own tree at
 250 ps, and no top register is clocked later than the slices' latest
 register, which keeps the latest arrival from the port at 580 ps or less.
-Clock buffers and inverters are LVT at both levels, and the top trunk runs on
-M6 and M7 at three times the minimum width with twice the spacing, since the
-kit forbids widths of an even multiple of the minimum on M4 to M7. The top
-balances its own registers to the mean register arrival of the slices, taken
-from the slice timing view. Skew is at most 80 ps within a slice and 100 ps
+Clock buffers and inverters are LVT at both levels, but for up to two trunk
+buffers that the top's last ECO stage swaps to RVT to balance the trunk's
+halves, and the top trunk runs on M6 and M7 at the minimum width with twice
+the spacing (see the top's tree below). The top
+balances its own registers to the slice pins plus the slices' mean register
+arrival behind them in the chip's flat timing (see the top's tree below). Skew is at most 80 ps within a slice and 100 ps
 across the chip. These figures are judged by the project's flat timing
 script, which reads the netlists and parasitics of both levels.
 
@@ -902,6 +903,18 @@ locked, and carries the new cells and connections over to the routed
 database, where each changed net loses its wires. The second routes those
 nets in the global router's incremental mode and then in detail among the
 standing wires.
+
+A last stage of the top balances the trunk's two halves on the same
+extraction. The trunk is drawn alike on both sides of the spine, but the
+routed halves need not be: route-22's west column buffers were reached about
+10 ps later than the east ones, which set the chip-wide skew and the flat
+setup misses into the east slices. The stage compares the mean arrival at
+SS of the west and east column buffers and swaps the early side's node
+buffer, then its half-spine repeater, from LVT to RVT, one at a time, while
+each swap brings the halves closer and keeps setup and hold met on the
+extraction. One swap of a ``BUFx24`` delays its half by about 13.6 ps at SS
+in the flat timing (run route-22). Only these trunk buffers may be RVT; the
+rest of both trees is LVT.
 
 Clock gates (``rsu_clock_gate``, an LVT ``ICGx1`` in the RTL, which the
 slice's tree stage sizes up and copies) gate the context register banks, the

@@ -55,7 +55,7 @@ PLACE_VIEWS := $(TOP_SLICE_VIEWS)
 endif
 PLACE_VIEW_FILES := $(foreach corner,slow typical fast,$(PLACE_VIEWS)/rsu_slice_$(corner).lib)
 $(TOP_BUILD)/%: export SLICE_VIEWS = $(abspath $(PLACE_VIEWS))
-$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
+$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/5_6_eco_trunk.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
   $(TOP_BUILD)/slice/%: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
 
 $(TOP_BUILD)/%: export SETTINGS = $(FLOW_DIR)/top/settings.tcl
@@ -313,20 +313,29 @@ $(TOP_BUILD)/5_5_eco_route.odb: $(TOP_STAMPS)/eco_route | $(TOP_BUILD)/5_4_eco_h
 	@$(call openroad_stage,flow/top/eco_route.tcl,$(TOP_BUILD)/5_4_eco_hold.odb,$@,$(TOP_LOGS)/5_5_eco_route.log)
 	@grep -E '^(nets without wires|nothing to route|route violations)' $(TOP_LOGS)/5_5_eco_route.log
 
+# the trunk's two halves balanced by threshold-voltage swaps on the
+# extraction (see eco_trunk.tcl)
+$(TOP_STAMPS)/eco_trunk: $(TOP_STAMPS)/eco_route FORCE | $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES)
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_trunk.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)/rsu_slice.lef $(SLICE_VIEW_FILES))
+
+$(TOP_BUILD)/5_6_eco_trunk.odb: $(TOP_STAMPS)/eco_trunk | $(TOP_BUILD)/5_5_eco_route.odb
+	@$(call openroad_stage,flow/top/eco_trunk.tcl,$(TOP_BUILD)/5_5_eco_route.odb,$@,$(TOP_LOGS)/5_6_eco_trunk.log)
+	@grep -E '^(routed|trunk|clock_|after the balance)' $(TOP_LOGS)/5_6_eco_trunk.log
+
 # fill, netlist, DEF and GDS
 # The slice's cell in the DEF is filled from the slice's own GDS.
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_route FORCE
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_trunk FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/final.tcl)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_5_eco_route.odb
-	@$(call openroad_stage,flow/common/final.tcl,$(TOP_BUILD)/5_5_eco_route.odb,$@,$(TOP_LOGS)/6_1_final.log)
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final | $(TOP_BUILD)/5_6_eco_trunk.odb
+	@$(call openroad_stage,flow/common/final.tcl,$(TOP_BUILD)/5_6_eco_trunk.odb,$@,$(TOP_LOGS)/6_1_final.log)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
 	@$(call gds_stream,rsu_top,$(abspath $(TOP_BUILD)/6_final.def),$(abspath $@),$(abspath $(TOP_SLICE_VIEWS)/rsu_slice.lef),$(abspath $(TOP_SLICE_GDS)),$(TOP_LOGS)/6_2_gds.log)
 
 top-global-route: $(TOP_BUILD)/5_1_route_hold.odb
 top-route: $(TOP_BUILD)/5_2_detail_route.odb
-top-eco: $(TOP_BUILD)/5_5_eco_route.odb
+top-eco: $(TOP_BUILD)/5_6_eco_trunk.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 top-final-image: $(TOP_REPORTS)/final.png
