@@ -63,3 +63,92 @@ The trunk on M6 and M7
    route-21  clock_west_net M3 0.6 um M4 105.2 um M5 33.2 um M6 96.1 um
 
 The spine and west nets now lie on M6 and M7 as the settings ask.
+
+Flat timing: the trunk's halves
+-------------------------------
+
+The project's flat script (``scripts/flat_timing.tcl``, func at SS) was run
+by hand on sign-off's extraction of route-22 as soon as run signoff-11 had
+written it (``route-22/flat_func_slow.txt``):
+
+.. code-block:: text
+
+   setup WNS -6.8 ps (scan_in[7] to u_slice7's ingress skid register; scan_in[5] to u_slice5 -2.5 ps)
+   top      port max 639.7  port min 590.9
+   u_slice2 port max 686.1  (column 1, the latest)
+   u_slice5 port max 667.2  (column 2, the earliest)
+   chip     port max 686.1  skew 103.8 ps (limit 100)
+
+Against route-21 (signoff-10: setup -37.7 ps, insertion 707.6 ps,
+chip-wide skew 142.3 ps) every flat figure moved the right way, but the
+chip-wide skew still misses by 3.8 ps, and it is set by the slices alone:
+u_slice2's latest register against u_slice5's earliest. Sign-off's SS
+extraction of the trunk (``route-22/trunk_arrivals.tcl``, output in
+``route-22/trunk_arrivals.txt``) shows why:
+
+.. code-block:: text
+
+   clock_west/A     232.7 ps, slew 67.5 ps     clock_east/A     230.1 ps, slew 52.2 ps
+   clock_west/Y     277.0 ps                   clock_east/Y     271.6 ps
+   clock_column0/A  297.2 ps, slew 70.6 ps     clock_column2/A  287.8 ps, slew 59.7 ps
+   clock_column1/A  297.4 ps, slew 71.0 ps     clock_column3/A  289.6 ps, slew 63.7 ps
+
+The west half-spine and side nets, laid out like the east ones on M6 and
+M7 (``route-22/trunk_wires.txt``), reach their buffers with 10 to 15 ps
+more slew, and the west columns arrive about 9.5 ps after the east ones.
+Why the west nets are slower was not traced. The flat setup misses are
+into the east slices, whose capture clock comes early.
+
+A copy of sign-off's netlist with ``clock_east`` made RVT, on the same
+parasitics, reads (``route-22/flat_func_slow_east_rvt.txt`` and
+``flat_func_fast_east_rvt.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat, func
+     - route-22
+     - ``clock_east`` RVT
+   * - setup at SS
+     - -6.8 ps
+     - -0.5 ps (``scan_in[7]`` to ``u_slice7``; the port budget counts from
+       the chip-wide mean, which moves by half the shift)
+   * - insertion from the port at SS
+     - 686.1 ps
+     - 687.1 ps
+   * - chip-wide skew at SS
+     - 103.8 ps
+     - 96.2 ps
+   * - east slices' latest at SS
+     - 667.2 to 673.6 ps
+     - 680.8 to 687.1 ps (+13.6 ps)
+   * - hold at FF
+     - not run
+     - +2.0 ps
+   * - chip-wide skew at FF
+     - not run
+     - 110.9 ps: the top's registers 360.9 to 421.3 ps, the slices' 403.9
+       to 471.9 ps
+
+At FF the top's registers lie about 43 ps below the slices' earliest: the
+top balances them at SS with chains of buffer stages and a long trunk,
+which speed up more from SS to FF than the slices' trees do. Aiming the
+top's registers later at SS, inside the slices' window (the top's latest
+is 653.3 ps against the slices' 687.1 ps), would lift them at FF too; that
+needs the tree stage and a new route, and was not tried.
+
+The balance is now the top's last ECO stage (``flow/top/eco_trunk.tcl``,
+commit 6bc418f). Run by hand on route-22's ``5_5_eco_route.odb`` it keeps
+the swap of ``clock_east`` and undoes a second one
+(``route-22/eco_trunk.txt``):
+
+.. code-block:: text
+
+   trunk at SS: column 0 339.3 column 1 341.0 column 2 327.7 column 3 331.5; west minus east 10.6 ps
+   clock_east to RVT: west minus east -3.0 ps, setup 4.6 ps, hold 4.0 ps; kept
+   clock_west_1 to RVT: west minus east 11.4 ps, setup 2.3 ps, hold 4.0 ps; undone
+   after the balance: worst slack setup SS 4.6 ps, hold FF 4.0 ps
+
+On the flow's own extraction the column buffers' outputs read the same, to
+0.1 ps, as on sign-off's SS extraction in ``trunk_arrivals.txt``. Run signoff-11 signed off route-22 as routed, before this
+stage existed.
