@@ -870,3 +870,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0 after 33 iterations, 7,951 s at 12 threads
      - spine and west trunk nets on M6 and M7 (M4: 2.3 and 0.8 um, route-21: 96.9 and 105.2 um)
      - `route-22 <route-22.rst>`__
+   * - signoff-11
+     - c64580d
+     - both
+     - ``make signoff`` on route-15's slice and route-22's top, nothing rebuilt; stopped by the session's end in its scan-shift step
+     - +4.6 (top, SS); flat -6.8 (func SS, by hand)
+     - 0
+     - +4.0 (top, FF)
+     - n/a
+     - no judged marker
+     - SIGNOFF PASS at both levels (slice 28 checks, top 29); the project's own steps did not run in this invocation
+     - `signoff-11 <signoff-11.rst>`__

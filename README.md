@@ -41,12 +41,12 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, in `make signoff`; 29 with the release bars | `signoff-10`, `release-1` | e334b44 |
 | top trunk to the slice pins, at SS | 330 ps | about 345 to 362 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-10` | e334b44 |
 | top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 29.6 ps, mean 572.2 ps | `signoff-10` | e334b44 |
-| top setup and hold, extracted, sign-off | not negative | +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF | `signoff-10` | e334b44 |
-| top detailed route | no violation | 0 after 12 passes, 11,536 s at 12 threads | `route-21` | 30e7f78 |
-| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A), in `make signoff`; 30 with the release bars | `signoff-10`, `release-1` | e334b44 |
+| top setup and hold, extracted, sign-off | not negative | release: +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF; route-22: +4.6 ps and +4.0 ps | `signoff-10`, `signoff-11` | e334b44, 7c6b167 |
+| top detailed route | no violation | release: 0 after 12 passes, 11,536 s at 12 threads; route-22: 0 after 33 passes, 7,951 s | `route-21`, `route-22` | 30e7f78, 7c6b167 |
+| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A), in `make signoff`; 30 with the release bars; route-22: SIGNOFF PASS, 29 checks | `signoff-10`, `release-1`, `signoff-11` | e334b44, 7c6b167 |
 | top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-10` | e334b44 |
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `signoff-10` | e334b44 |
-| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps | `signoff-10`, `scripts-3` | e334b44, 1be9d5b |
+| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps; route-22 in func at SS (by hand): 686.1 ps, 103.8 ps, -6.8 ps | `signoff-10`, `scripts-3`, `route-22` | e334b44, 1be9d5b, 7c6b167 |
 | die power, virus run (estimate) | | 572.75 mW | `signoff-10` | e334b44 |
 | continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,355 s on two cores beside a detailed route, 9 of 9 (`ci-6`) | `ci-6` | 117f6e6 |
 
@@ -71,12 +71,19 @@ route-15 and the top of route-21, built by the flow of commit e334b44.
   signoff-10 took both layouts as built, since every stage stamp matched
   the committed flow; a rebuild from an empty build folder has not run
   in one invocation.
-- **In progress:** the top's global-route stage now holds the trunk's
-  cells in place, so that its incremental route keeps the trunk on M6 and
-  M7 (run trunk-1: setup +14.0 ps and hold +0.6 ps on route-21's tree,
-  against +10.3 and -3.1 ps). The top has not been routed with it, so
-  `make` in main now rebuilds the top from that stage and no longer gives
-  release 1.0's top.
+- **In progress:** route-22 is the top rebuilt with its trunk held on M6
+  and M7 at global route (run trunk-1) and its registers aimed at the slice
+  pins plus 289 ps (commit 7c6b167). `make signoff` on it (run signoff-11)
+  gives SIGNOFF PASS at both levels (top: setup +4.6 ps, hold +4.0 ps), but
+  the session ended before the project's own steps ran. The flat script,
+  run by hand on its extraction, reads setup -6.8 ps, insertion 686.1 ps
+  and chip-wide skew 103.8 ps in func at SS, because the west half of the
+  trunk arrives about 9.5 ps after the east (run route-22). A last ECO
+  stage of the top now balances the halves by one RVT swap (commit
+  6bc418f); on route-22 this reads -0.5 ps and 96.2 ps at SS, but 110.9 ps
+  chip-wide at FF. That stage has not been through `make signoff`, so
+  `make` in main rebuilds the top's last two stages, and neither route-22
+  nor the balanced top is a release.
 
 ## Tools and tests
 
