@@ -447,8 +447,12 @@ extraction.
      - Open. Column nodes trimmed to within about 3 ps, groups aimed at the
        centre of the slices' window, and a second, smaller trim cell for a
        residual of about 6 ps. Aiming the top's registers 21 ps later
-       (trial H6 of route-21) keeps setup and hold on its global route
-       and was not routed.
+       (trial H6 of route-21) keeps setup and hold on its global route;
+       routed as route-22 (commit 7c6b167), it reads 103.8 ps chip-wide in
+       func at SS, set by the slices alone with the trunk's west half
+       9.5 ps late, and 96.2 ps with the trunk balanced by one RVT swap,
+       but 110.9 ps at FF, where the top's registers lie about 43 ps
+       below the slices' earliest.
      - the flat clock script on a routed top: 125.8 ps chip-wide on
        route-20 (scripts-3), 142.3 ps on route-21 (signoff-10)
 
