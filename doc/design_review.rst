@@ -96,7 +96,9 @@ by the benches and the flow.
      - high
      - Split 0.6% slice and 1.8% top. The project's IR script judges the sum
        per rail with each slice's current at its own cells and macros, and
-       clock cells against 2.0%. M8 and M9 straps at about 8 um pitch per rail.
+       clock cells against 2.0%. M8 and M9 straps every 6 um a rail, the
+       densest that the spacing of wide metal allows, because 8 um gives 2.42%
+       on VDD and 2.05% on VSS against the top's 1.8%.
      - the project's IR script on the routed levels (not yet run)
    * - R10
      - About 474 um of M7 from the clock port to the outer slice pins costs 265

@@ -530,11 +530,10 @@ writes, and ``reg_addr[1:0]`` is ignored.
      - datagrams and fragments dropped as invalid
 
 Each counter is the 32-bit wrapping sum of its ``ctl_event_`` output over the
-eight slices. A write to a counter clears it whatever the data. The event
-pulses pass through spine registers, so a counter changes a few cycles after
-the event. ``BIST_STATUS`` lags the slice outputs in the same way. After a
-write to ``AGE_PRESCALE`` the first tick period can have the old or the new
-length.
+eight slices. A write to a counter clears it whatever the data. A counter
+includes a slice's pulse from the third core cycle after it, and
+``BIST_STATUS`` follows the slice outputs one core cycle later. After a write
+to ``AGE_PRESCALE`` the first tick period can have the old or the new length.
 
 
 Register port
@@ -643,8 +642,9 @@ must accept either.
    * - a datagram dropped (overlap or length) with later fragments of it in
        flight
      - Each fragment in flight is dropped at its range update and counted as
-       invalid. A fragment whose key match comes after the drop starts a new
-       datagram.
+       invalid. A key match in the cycle in which the drop commits still
+       selects the dropped context, so its fragment is in flight. A fragment
+       whose key match comes after the drop starts a new datagram.
    * - a duplicate fragment while its datagram drains
      - The duplicate is dropped alone and counted as a duplicate. The drain is
        not affected. A copy arriving after the drain has released the context
@@ -652,8 +652,10 @@ must accept either.
    * - a forwarded packet and waiting jobs on one slice output
      - The forwarded packet goes first, after the packet in progress ends.
    * - packets of two or more slices ready at once
-     - Round-robin over the slices in index order, one whole packet each. The
-       order between slices is free. The order within a slice is kept.
+     - Round-robin over the slices in index order, one whole packet each, so a
+       slice with a packet waiting is passed over by at most seven packets of
+       other slices. Within that bound the order between slices is free, and
+       the order within a slice is kept.
    * - events from several slices in one cycle
      - All are counted.
    * - a write to a counter and an event reaching that counter in one cycle
@@ -681,5 +683,5 @@ must accept either.
        flush packets of a context that turns slow at the end of the fragment
        in progress. Then open and slow contexts are freed without flush or
        event and BIST runs. The slices take beats again when BIST ends.
-   * - a BIST start while BIST runs
+   * - a BIST start while BIST waits for the slice to become idle or runs
      - The start is ignored by the slices.

@@ -183,15 +183,15 @@ read stale data, and a job that has started does not wait for writes.
 The drain reads any one macro at most once in four cycles. Within a packet
 consecutive beats read consecutive rows. A job that starts on row ``r`` reads
 rows ``r``, ``r + 1`` and ``r + 2`` in its first three cycles, so it starts
-only when none of these rows was read in the previous three cycles, which can
-delay a start by up to three cycles. When a row of a lane holds two words
-behind its launch register, the buffer raises a registered stall and the slice
-stops taking new beats. Up to four beats already in the pipeline still arrive.
-The stall is high in a cycle exactly when some row of a lane ended the cycle
-before with two or more stored words, so it falls in the cycle after the last
-such row is back to one. A slice stall holds the whole ingress, so it lasts no
-longer than the storage needs. The storage and the length of the stall are
-derived under `Sizes and margins`_.
+only when each of these rows was last read at least four cycles before the job
+reads it, which can delay a start by up to three cycles. When a row of a lane
+holds two words behind its launch register, the buffer raises a registered
+stall and the slice stops taking new beats. Up to four beats already in the
+pipeline still arrive. The stall is high in a cycle exactly when some row of a
+lane ended the cycle before with two or more stored words, so it falls in the
+cycle after the last such row is back to one. A slice stall holds the whole
+ingress, so it lasts no longer than the storage needs. The storage and the
+length of the stall are derived under `Sizes and margins`_.
 
 Drain
 ~~~~~
@@ -205,6 +205,15 @@ job. A fragment part
 being forwarded (see `Slow path`_) goes ahead of all jobs still
 waiting, and the slice output changes source only between packets. A draining
 context is freed when the last read of its job has been issued to the macros.
+
+A free and ready output is idle between packets for at most three cycles
+while a job waits in the completion queue, once the job's queued words are
+written. The next flush job of a slow context is issued only after the last
+read of its previous one, which leaves four idle cycles between successive
+flush packets of one context when no other job waits. A flush job is not
+issued in a cycle in which the last beat of a fragment being stored is at the
+range update. Each such cycle can add one idle cycle, and a run of one-beat
+fragments being stored holds a waiting flush job for as long as the run lasts.
 
 The drain spine has four column stages and a round-robin arbiter over the
 eight slices. The arbiter grants one whole packet at a time. After the granted
@@ -224,7 +233,8 @@ A datagram goes to the slow path on any of three triggers.
    * - trigger
      - known at
      - action
-   * - a beat reaches unit 512 or beyond, so it cannot be stored whole
+   * - a beat whose kept bytes reach unit 512 or beyond, so it cannot be
+       stored whole
      - that beat
      - the beat and the rest of its fragment are forwarded, the beats before it
        are stored, and the context turns slow
@@ -237,9 +247,16 @@ A datagram goes to the slow path on any of three triggers.
 
 When a context turns slow, the stored part of the current fragment is
 recorded as a range, and all stored ranges are then flushed, each as one
-flagged packet. Later fragments of a slow context are forwarded whole. The slow event
-pulses once for each datagram that turns slow and once for each fragment
-forwarded because no context was free.
+flagged packet, in any order. Later fragments of a slow context are forwarded
+whole. The slow event pulses once for each datagram that turns slow and once
+for each fragment forwarded because no context was free.
+
+The unit-512 trigger takes precedence over rules 2 and 3 of the range update.
+The stored beats are recorded as a range, merged with any range that they
+touch, even where the fragment overlaps a recorded range or breaks a length
+rule. The context turns slow, and only the slow event pulses. A fragment that
+rule 1 drops, or whose key matches a draining context, is dropped whole, and
+nothing of it is forwarded.
 
 A forwarded beat keeps its data and keep bits, so ``out_offset`` gives the unit
 of its byte 0. A flush packet is read from the buffer in whole beats, so its
@@ -302,7 +319,10 @@ Events and counters
 ~~~~~~~~~~~~~~~~~~~
 
 A slice reports each event as a one-cycle pulse on its own ``ctl_event_``
-output, and each pulse stands for one event.
+output, and each pulse stands for one event. Every event but the aged one
+pulses in the cycle after the range update of the fragment's last beat (cycle
+5 of the pipeline table, later while the slice stalls), and the aged event
+pulses in the cycle after the sweep acts.
 
 .. list-table::
    :header-rows: 1
@@ -390,26 +410,26 @@ beat is held in the slice input register.
    * - 3
      - range compare against all recorded ranges
    * - 4
-     - merge, coverage, context update, last write granted
+     - merge, coverage, context update
    * - 5
-     - completion queue
+     - completion queue, last write words rotated into the launch registers
    * - 6
-     - drain start, first read address
+     - last write words written to the macros
    * - 7
-     - lane grant, macro input registers
+     - drain start, first read address
    * - 8
-     - macro read
+     - lane grant, macro input registers
    * - 9
-     - lane read register
+     - macro read
    * - 10
+     - lane read register
+   * - 11
      - output register at the ``dr_`` pins
-   * - 11, 12
-     - spare
 
-The first drain beat is therefore presented on ``dr_`` ten cycles after the
-last fragment beat is transferred on ``wr_``. The limit is twelve, measured
-without contention and with no queued words waiting, so two cycles are
-spare.
+The first drain beat is therefore presented on ``dr_`` in cycle 11 and, with
+``dr_tready`` high, transferred twelve cycles after the last fragment beat is
+transferred on ``wr_``. The limit is twelve, measured without contention and
+with no queued words waiting, so no cycle is spare.
 
 
 Sizes and margins
@@ -488,8 +508,8 @@ words, which writes one word per cycle while no drain runs.
      - slice
      - top
    * - first beat presented (pipeline)
-     - 10
-     - 10
+     - 11
+     - 11
    * - wait for the context's queued words
      - 4
      - 4
@@ -503,8 +523,8 @@ words, which writes one word per cycle while no drain runs.
      -
      - 5
    * - total against the limit of 170
-     - 141
-     - 151
+     - 142
+     - 152
 
 Reset
 -----
@@ -641,20 +661,26 @@ polarity of the data, and an element whose first write would fall on the wrong
 one starts with one extra read. A pass is 2,816 cycles plus up to four such
 reads. A read result is compared three cycles after the read is issued.
 
-A start (``ctl_bist_start``) is ignored while BIST runs. Otherwise the engine
-first holds the slice input at the next fragment boundary, so that no fragment
-is cut. It then waits until the slice is idle, which means no beat in the
-pipeline, no job waiting to be issued or running, empty queues and an empty
-output. Jobs already issued therefore drain first, and BIST cannot start while
-``out_tready`` holds them back. A slow context counts as a waiting job until
-its flush has been read, so a context that turns slow at the last beat of a
-fragment taken before the hold is flushed whole first. The engine then frees
-every open and slow context, with no flush and no event, and runs. Data held
-by those contexts is lost. A pass is repeated while ``ctl_bist_loop`` is high
-at its end. When the engine stops, ``ctl_bist_done`` rises and stays high
-until the next start, and the slice takes beats again. ``ctl_bist_fail``
-rises at any miscompare and stays high until the next start. Both are low
-after reset. Only a core reset stops a pass before its end.
+A start (``ctl_bist_start``) is ignored while BIST waits for the slice to
+become idle or runs. Otherwise the engine first holds the slice input at the
+next fragment boundary, so that no fragment is cut. A fragment whose first beat
+is transferred at or before the second ``core_clk`` edge after the edge at
+which the slice samples ``ctl_bist_start`` high is taken whole, and no later
+fragment is taken until BIST ends. The engine then waits until the slice is
+idle, which means no beat in the pipeline, no job waiting to be issued or
+running, empty queues and an empty output. Jobs already issued therefore drain
+first, and BIST cannot start while ``out_tready`` holds them back. A slow
+context counts as a waiting job until its flush has been read, so a context
+that turns slow at the last beat of a fragment taken before the hold is flushed
+whole first. The engine then frees every open and slow context, with no flush
+and no event, and runs. Data held by those contexts is lost. A pass is repeated
+while ``ctl_bist_loop`` is high at its end. When the engine stops,
+``ctl_bist_done`` rises and stays high until the next start, and the slice
+takes beats again. On an idle slice ``ctl_bist_done`` rises 2,828 core cycles
+after the edge at which the slice samples ``ctl_bist_start`` high, and each
+further pass in loop mode adds 2,819 cycles. ``ctl_bist_fail`` rises at any
+miscompare and stays high until the next start. Both are low after reset. Only
+a core reset stops a pass before its end.
 
 BIST is the power virus. The ``virus`` bench run starts it in all eight slices
 at once through the register port, in loop mode, and its activity is used for
@@ -930,12 +956,13 @@ Slice signals route on M1 to M6, with M1 for pin access, and top signals up to
 M7. The slice grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that form
 the slice's supply pins. The M5 straps over the macros land on the macros' M4
 supply stripes. The top grid uses M8 and M9 straps 2 um wide, which is the
-maximum width of those layers, at a pitch of about 8 um for each rail. The
-pitch follows from the virus power, estimated at 70 to 82 mW per slice and 0.57
-to 0.67 W for the die, and from the top's share of the drop. The top's M7 straps feed
-the spine and channels, and its M8 straps reach the slice M7 pins through V7.
-Supply bumps alternate VDD and VSS on a 50 um checkerboard over the whole die,
-each modelled as a 16 um square landing on M9.
+maximum width of those layers, at a pitch of 6 um for each rail, the densest
+that the spacing of wide metal allows. The grid needs that pitch because 8 um
+gives 2.42% on VDD and 2.05% on VSS at the virus power (estimated at 70 to 82
+mW per slice and 0.57 to 0.67 W for the die), over the top's share of 1.8%.
+The top's M7 straps feed the spine and channels, and its M8 straps reach the
+slice M7 pins through V7. Supply bumps alternate VDD and VSS on a 50 um
+checkerboard over the whole die, each modelled as a 16 um square landing on M9.
 
 The limit is 3% per rail at 1.25 times virus power, which is 2.4% at the virus
 power that sign-off computes. The drops of the two levels add, so the limit is
