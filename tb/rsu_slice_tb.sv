@@ -1368,6 +1368,152 @@ module rsu_slice_tb;
     age_out_all("no context cleanup");
   endtask
 
+  // An open context ages at the third tick while a BIST start waits for the slice to go idle. It
+  // either ages, with one aged pulse and both flush packets out before BIST runs, or BIST frees it
+  // with neither. The model ages it at the tick in any case, so it is brought to the slice's
+  // outcome afterwards. A slow context ages at the same tick or goes with BIST, and its own aged
+  // pulse cannot be told apart from the open context's.
+  task automatic bist_against_aging(int offset, bit with_slow, ref int aged_offsets[$],
+                                    ref int dropped_offsets[$]);
+    tb_datagram datagram;
+    bit [15:0] tunnel;
+    bit [31:0] ident;
+    string label;
+    int flushes_seen;
+    int flushes_left;
+    int late_flushes;
+    int open_aged;
+    int waited;
+    int done_cycle;
+    int index;
+    label = $sformatf("BIST start at tick offset %0d", offset);
+    if (with_slow) begin
+      label = {label, " beside a slow context"};
+    end
+    valid_percent = 100;
+    ready_mode = READY_ALWAYS;
+    apply_reset(RESET_CYCLES);
+    wait_cycles(4);
+    set_limit(2, 4);
+
+    // units [0,20) and [40,52) in one context, then the slow context
+    datagram = make_datagram(1000);
+    split_at(datagram, '{20, 40, 52});
+    send(datagram.fragments[0], 0);
+    send(datagram.fragments[2], 0);
+    if (with_slow) begin
+      new_key(tunnel, ident);
+      send(raw_fragment(tunnel, ident, 600, 64, 1'b1), 0);
+    end
+    wait_sent();
+    wait_cycles(60);
+
+    // ticks at 0, 10 and 20, the third one ages the context
+    for (int t = 0; t <= 44; t++) begin
+      if (t == 0 || t == 10 || t == 20) begin
+        tick_request = 1'b1;
+      end
+      if (t == 20 + offset) begin
+        bist_start_request = 1'b1;
+      end
+      wait_cycles(1);
+    end
+
+    waited = 0;
+    while (ctl_bist_done !== 1'b1 && waited < MARCH_CYCLES + BIST_OVERHEAD + 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    done_cycle = cycle;
+    if (ctl_bist_done !== 1'b1) begin
+      error($sformatf("%s: ctl_bist_done not seen within %0d cycles", label, waited));
+    end else if (ctl_bist_fail !== 1'b0) begin
+      error($sformatf("%s: ctl_bist_fail set", label));
+    end
+    wait_cycles(MATCH_WAIT + 2);
+
+    // outcome, from the aged pulses and the open datagram's flush packets
+    flushes_seen = 0;
+    late_flushes = 0;
+    foreach (matched[i]) begin
+      if (matched[i].kind == PACKET_FLUSH && matched[i].tunnel == datagram.tunnel
+          && matched[i].ident == datagram.ident) begin
+        flushes_seen++;
+        if (matched[i].last_cycle >= done_cycle - MARCH_CYCLES) begin
+          late_flushes++;
+        end
+      end
+    end
+    flushes_left = 0;
+    foreach (model.expected[i]) begin
+      if (model.expected[i].kind == PACKET_FLUSH && model.expected[i].tunnel == datagram.tunnel
+          && model.expected[i].ident == datagram.ident) begin
+        flushes_left++;
+      end
+    end
+    open_aged = flushes_seen > 0;
+    if (flushes_seen + flushes_left != 2) begin
+      error($sformatf("%s: the model expected %0d flush packets, not 2", label,
+                      flushes_seen + flushes_left));
+    end else if (flushes_seen == 0 && seen_aged > (with_slow ? 1 : 0)) begin
+      error($sformatf("%s: aged flush lost, %0d ctl_event_aged pulses but neither flush packet of the open datagram (units [0,20) and [40,52)) left",
+                      label, seen_aged));
+    end else if (flushes_seen == 1) begin
+      error($sformatf("%s: aged flush cut, 1 of the 2 flush packets of the open datagram left with %0d ctl_event_aged pulses",
+                      label, seen_aged));
+    end else if (seen_aged < open_aged || seen_aged > open_aged + with_slow) begin
+      error($sformatf("%s: %0d ctl_event_aged pulses with %0d flush packets of the open datagram",
+                      label, seen_aged, flushes_seen));
+    end else if (late_flushes > 0) begin
+      error($sformatf("%s: %0d flush packets left less than a BIST pass before ctl_bist_done", label,
+                      late_flushes));
+    end else if (open_aged) begin
+      aged_offsets.push_back(offset);
+    end else begin
+      dropped_offsets.push_back(offset);
+    end
+
+    // the model follows the slice: BIST took whatever the sweep left
+    for (int i = model.expected.size() - 1; i >= 0; i--) begin
+      if (model.expected[i].kind == PACKET_FLUSH && model.expected[i].tunnel == datagram.tunnel
+          && model.expected[i].ident == datagram.ident) begin
+        model.expected.delete(i);
+      end
+    end
+    index = model.find_key(datagram.tunnel, datagram.ident, CONTEXT_AGING);
+    if (index >= 0) begin
+      model.contexts[index].clear();
+    end
+    model.bist_drop();
+    model.count_aged = seen_aged;
+
+    // the key starts anew and completes
+    send_all(datagram.fragments, 0);
+    wait_drained(label);
+  endtask
+
+  task automatic aged_flush_against_bist(bit with_slow);
+    int aged_offsets[$];
+    int dropped_offsets[$];
+    string text;
+    for (int offset = -8; offset <= 24; offset++) begin
+      bist_against_aging(offset, with_slow, aged_offsets, dropped_offsets);
+    end
+    set_limit(0);
+    text = ": aged at";
+    if (with_slow) begin
+      text = {" beside a slow context", text};
+    end
+    foreach (aged_offsets[i]) begin
+      text = {text, $sformatf(" %0d", aged_offsets[i])};
+    end
+    text = {text, ", dropped at"};
+    foreach (dropped_offsets[i]) begin
+      text = {text, $sformatf(" %0d", dropped_offsets[i])};
+    end
+    $display("INFO BIST against aging%s", text);
+  endtask
+
   task automatic test_aging();
     tb_datagram first;
     tb_datagram second;
@@ -1532,6 +1678,10 @@ module rsu_slice_tb;
     ready_percent = 30;
     age_out_all("aged under back-pressure");
     ready_mode = READY_ALWAYS;
+
+    // an aged flush against BIST, one start offset after each reset
+    aged_flush_against_bist(1'b0);
+    aged_flush_against_bist(1'b1);
   endtask
 
   // Seven one-beat flushes of a slow context fill the completion queue while dr_tready is low,

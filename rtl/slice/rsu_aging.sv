@@ -10,6 +10,7 @@ module rsu_aging (
   input  logic [7:0]      job_busy,
   input  logic [7:0]      aged,
   input  logic [7:0]      lookup_hit,
+  input  logic            bist_freeze,
 
   output logic            sweep_commit,
   output logic [2:0]      sweep_context,
@@ -38,7 +39,9 @@ module rsu_aging (
   // an aged context leaves by itself once its flush is done
   assign slow_done = state_now == STATE_SLOW && !aged[sweep_context] && !flushing[sweep_context] && !job_busy[sweep_context];
   assign expired = age_limit != 8'd0 && context_age[sweep_context] > age_limit;
-  assign sweep_commit = expired && count_zero[sweep_context] && (open_now || slow_done) && !lookup_hit[sweep_context];
+  // no commit while BIST has found the slice idle and is about to free the contexts
+  assign sweep_commit = expired && count_zero[sweep_context] && (open_now || slow_done) && !lookup_hit[sweep_context]
+                        && !bist_freeze;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -10,6 +10,7 @@ module rsu_bist #(
   input  logic          buffer_idle,
   output logic          bist_hold,
   output logic          bist_drop,
+  output logic          bist_freeze,
   output logic          bist_active,
   output logic          bist_ce,
   output logic          bist_we,
@@ -38,6 +39,7 @@ module rsu_bist #(
   logic                   gated_clk;
   logic                   start_accept;
   logic                   settle;
+  logic                   idle_first;
   logic                   idle_seen;
   logic [COUNT_WIDTH-1:0] drain_count;
 
@@ -196,15 +198,23 @@ module rsu_bist #(
 
   // idle handshake
   // the idle inputs are sampled from the second cycle of bist_hold on, because a beat
-  // accepted in the first cycle may not yet show in control_idle.
+  // accepted in the first cycle may not yet show in control_idle. the slice must be idle
+  // in two cycles in a row. bist_freeze stops the aging sweep from the cycle after the
+  // first idle sample until the drop has acted, so the sweep cannot start a flush that
+  // the drop would cut: a sweep commit in the first idle cycle sets its flushing flag,
+  // which clears control_idle in the second.
+  assign bist_freeze = idle_first || idle_seen || bist_drop;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       settle      <= 1'b0;
+      idle_first  <= 1'b0;
       idle_seen   <= 1'b0;
       drain_count <= '0;
     end else begin
-      settle    <= (state == WAIT);
-      idle_seen <= settle && control_idle && buffer_idle;
+      settle     <= (state == WAIT);
+      idle_first <= settle && control_idle && buffer_idle;
+      idle_seen  <= idle_first && settle && control_idle && buffer_idle;
       if (state == DRAIN) begin
         drain_count <= drain_count + 1'b1;
       end else begin

@@ -171,6 +171,7 @@ module rsu_slice #(
 
   logic                  bist_hold;
   logic                  bist_drop;
+  logic                  bist_freeze;
   logic                  bist_active;
   logic                  bist_ce;
   logic                  bist_we;
@@ -442,6 +443,7 @@ module rsu_slice #(
     .job_busy      (job_busy),
     .aged          (aged),
     .lookup_hit    (lookup_commit ? lookup_hit : 8'd0),
+    .bist_freeze   (bist_freeze),
     .sweep_commit  (sweep_commit),
     .sweep_context (sweep_context),
     .event_aged    (event_aged)
@@ -507,6 +509,7 @@ module rsu_slice #(
     .buffer_idle    (buffer_idle),
     .bist_hold      (bist_hold),
     .bist_drop      (bist_drop),
+    .bist_freeze    (bist_freeze),
     .bist_active    (bist_active),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
