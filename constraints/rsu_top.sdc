@@ -98,9 +98,15 @@ set_output_delay {*}$reg -min 0 [get_ports {scan_out[8]}]
 
 # resets
 # Both resets are asserted asynchronously at the pins and released through
-# a synchronizer in their own domain, so the pins have no clock. Their wires
-# to the synchronizers are bounded to one core_clk period and have no hold
-# check.
+# a synchronizer in their own domain, so the pins have no clock. A pin
+# reaches the clear pins of its synchronizer's two stages and, through the
+# second stage's clear arc, the data input of one reset register of the same
+# clock, which samples the assertion like a synchronizer stage. reg_rst_n
+# also reaches reg_ack, which falls with it, and the one register that
+# records reg_ack. The bound of one core_clk period keeps those captures
+# within the cycle in which the pin falls, for the reset latencies that the
+# interface gives, and is no timing check of the assertion itself. The pins
+# have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

@@ -191,9 +191,9 @@ by the benches and the flow.
        synchronizer's output made both ports combinational from a register
        400 um away, 133 ps short at the placed top.
      - medium
-     - The ingress and egress skid buffers take the synchronizer's output as
-       their reset, so both ports stay register outputs and still fall at the
-       first edge of a reset.
+     - The ingress and egress skid buffers take their reset from the core
+       reset register, so both ports stay register outputs and fall at the
+       second edge of a reset.
      - top placement (run place-2)
 
 The same method recomputed these figures of the plan and found them sound:

@@ -284,7 +284,7 @@ and outputs are loaded with 5 fF, the ``out_`` outputs with 10 fF.
      - 5 ns
    * - ``core_rst_n``, ``reg_rst_n``
      - none
-     - 943 ps to the synchronizers
+     - 943 ps to the synchronizers and their reset registers
      - no hold check
      - 943 ps
 
@@ -366,7 +366,10 @@ own domain, so the chip need not time its release. Both clocks must run
 during either reset. Each reset must be held low for at least 64 cycles of
 ``core_clk`` and 6 cycles of ``reg_clk``, whichever is longer: about 60 ns
 at the functional clocks and 640 ns in ``shift``. The specification, Reset,
-derives the figure. After a core reset the parser must restart at a
+derives the figure. ``in_tready`` and ``out_tvalid`` fall at the second
+``core_clk`` edge after ``core_rst_n`` falls, one edge later when the pin
+falls within the setup time of the first, and ``reg_ack`` falls with
+``reg_rst_n``. After a core reset the parser must restart at a
 fragment boundary, and the decrypt engine must discard a packet that the
 reset cut.
 

@@ -582,27 +582,35 @@ Ports around reset
    * - port
      - behaviour
    * - ``in_tready``
-     - Low from the first ``core_clk`` edge after ``core_rst_n`` falls. A beat
-       transferred at that edge is discarded with the rest of the traffic in
-       flight. It rises at the third ``core_clk`` edge after ``core_rst_n``
-       rises. Beats taken before their slice has left reset wait in the spine.
+     - Low from the second ``core_clk`` edge after ``core_rst_n`` falls, or
+       the third when the pin falls within the setup time of the first. A
+       beat transferred before that is discarded with the rest of the traffic
+       in flight. It rises at the fourth ``core_clk`` edge after
+       ``core_rst_n`` rises. Beats taken before their slice has left reset
+       wait in the spine.
    * - ``out_tvalid``
-     - Low from the first ``core_clk`` edge after ``core_rst_n`` falls. A
+     - Low from the second ``core_clk`` edge after ``core_rst_n`` falls, or
+       the third when the pin falls within the setup time of the first. A
        packet cut by a core reset has no last beat. After the release only new
        packets are sent.
    * - ``wr_tready``, ``dr_tvalid``
      - Low while the slice's registered reset is active.
    * - ``reg_ack``
-     - Low whenever ``reg_rst_n`` is low. A core reset does not change it.
+     - Low whenever ``reg_rst_n`` is low, from power-up on. It falls with the
+       pin and otherwise changes only at ``reg_clk`` edges. A core reset does
+       not change it.
    * - ``reg_req``
-     - Not taken while ``reg_rst_n`` is low. A request whose ``reg_ack`` had
-       not risen when ``reg_rst_n`` fell, and whose ``reg_req`` is still high
-       when the reset ends, is taken again as a new request, so it may be
-       executed twice. A request whose ``reg_ack`` had risen is not taken again
-       until ``reg_req`` has fallen. A request raised during the reset is taken
-       in the same way as one that was not acknowledged. The ``reg_clk`` side
-       takes it at the third ``reg_clk`` edge after the release at the latest,
-       and it is executed once the core has also left reset.
+     - Not taken while the register reset is active. A request whose
+       ``reg_ack`` had not been high at a ``reg_clk`` edge, and whose
+       ``reg_req`` is still high when the reset ends, is taken again as a new
+       request, so it may be executed twice. A request whose ``reg_ack`` had
+       been high at a ``reg_clk`` edge is not taken again until ``reg_req`` has
+       fallen, unless a core reset comes while its ``reg_ack`` is low (see
+       Concurrent requests). A request raised during the reset, or held from
+       power-up, is taken in the same way as one that was not acknowledged.
+       The ``reg_clk`` side takes it at the fourth ``reg_clk`` edge after the
+       release at the latest, and it is executed once the core has also left
+       reset.
 
 
 Concurrent requests
@@ -670,13 +678,19 @@ must accept either.
        after the core reset ends, even if the core had executed it before.
    * - a register request across a register reset
      - ``reg_ack`` is low while ``reg_rst_n`` is low. A request whose
-       ``reg_ack`` had not risen when ``reg_rst_n`` fell, and whose ``reg_req``
-       is still high when the reset ends, is taken again as a new request. It
-       may then be executed twice, once before the reset and once after it,
-       and ``reg_ack`` rises for the second execution. Such a request that is
-       withdrawn during the reset is executed once or not at all. A request
-       whose ``reg_ack`` had risen loses its ``reg_ack`` and is not taken
-       again until ``reg_req`` has fallen.
+       ``reg_ack`` had not been high at a ``reg_clk`` edge, and whose ``reg_req`` is still high when the reset ends, is taken
+       again as a new request. It may then be executed twice, once before the
+       reset and once after it, and ``reg_ack`` rises for the second
+       execution. Such a request that is withdrawn during the reset is
+       executed once or not at all. A request whose ``reg_ack`` had been high
+       at a ``reg_clk`` edge loses its ``reg_ack`` and is not taken again until
+       ``reg_req`` has fallen.
+   * - a register request across a register reset and a core reset that
+       overlap, or a core reset that follows a register reset while
+       ``reg_req`` is still high
+     - The request is taken again as a new request once both resets have
+       ended, even if its ``reg_ack`` had been high, and executed after the
+       core reset. Power-up is such a case.
    * - a BIST start while traffic flows
      - Each slice stops taking beats at the next fragment boundary, which
        stalls the ingress. Packets already queued leave first, and so do all

@@ -376,16 +376,26 @@ value or clears a counter. A write executed twice across a core reset is
 therefore harmless. A BIST start executed before the reset is stopped by the
 reset itself.
 
-A register reset clears the ``reg_clk`` side at once, and ``reg_ack`` is low
-while ``reg_rst_n`` is low. At the first ``reg_clk`` edge of the reset the side
-notes whether ``reg_ack`` had risen for the request in progress. A request that
-had not been acknowledged, and whose ``reg_req`` is still high when the reset
-ends, is taken again as a new request. The core may have executed it before
-the reset, so it can be executed twice. A repeated write leaves the same value,
-a repeated counter clear also drops the events counted between the two
-executions, and a repeated BIST start runs BIST again if the first run has
-ended. A request whose ``reg_ack`` had risen is not taken again until
-``reg_req`` has fallen.
+The ``reg_clk`` side takes the register reset from its reset register, so
+every capture changes at ``reg_clk`` edges only, and the side is cleared from
+the first edge of the reset. ``reg_ack`` falls with ``reg_rst_n``. At each
+edge the side records whether ``reg_ack`` is high for the request still held,
+sampling the port as the requester does. Where ``reg_rst_n`` falls just
+before an edge at which ``reg_ack`` is high, the record can see ``reg_ack``
+low while the requester, behind the longer path of the output, still sees it
+high. Such a request is then taken again if its ``reg_req`` is still high when
+the reset ends. The reverse, which would leave the requester waiting until it
+lowers ``reg_req``, needs the requester's clock to lead ``reg_clk`` at the
+record by more than the output path's delay over the record's input path. A request without this record, whose ``reg_req`` is still
+high when the reset ends, is taken again as a new request. The core may have
+executed it before the reset, so it can be executed twice. A repeated write
+leaves the same value, a repeated counter clear also drops the events counted
+between the two executions, and a repeated BIST start runs BIST again if the
+first run has ended. A request with the record is not taken again until
+``reg_req`` has fallen. The record survives a register reset alone. It is
+cleared while ``reg_ack`` is low and the core is in reset, which the side
+reads through a two-flop synchronizer, so the power-on resets leave it clear
+whatever its power-up value.
 
 
 Pipeline and latency
@@ -532,9 +542,17 @@ Reset
 The design uses synchronous resets, because no ASAP7 scan flop has an
 asynchronous reset. ``core_rst_n`` and ``reg_rst_n`` are asserted
 asynchronously at the pins and released through a two-stage reset synchronizer
-(``rsu_reset_sync``) in their own domain. The core reset is then pipelined
-along the spine to the slices through at most four registers, and each slice
-registers it once more before use. Both clocks must run during either reset.
+(``rsu_reset_sync``) in their own domain. The synchronizer's output falls at any
+moment of the cycle, so it drives only one reset register of its own clock,
+and every other register takes its reset from there and sees it change at a
+clock edge. The core reset register resets the ingress, the egress, the spine
+and the register block, and the core reset is pipelined along the spine to
+the slices through at most four registers, which each slice registers once
+more before use. The register reset register resets the ``reg_clk`` side of
+the register port. The register reset synchronizer's output also forces
+``reg_ack`` low, so that it is low whenever ``reg_rst_n`` is low, and only
+the register that records ``reg_ack`` samples that output. Both clocks must
+run during either reset.
 
 .. list-table::
    :header-rows: 1
@@ -548,22 +566,27 @@ registers it once more before use. Both clocks must run during either reset.
        status clears, and the register block takes its reset values. The macro
        contents are kept but no longer belong to any context. A fragment or
        packet in transfer is cut. ``in_tready`` and ``out_tvalid`` are low
-       from the first ``core_clk`` edge after ``core_rst_n`` falls. The ``reg_clk`` side is not reset. A
-       request that it has not yet acknowledged is executed once the core has
-       left reset, and an acknowledged request keeps ``reg_ack`` high until
-       ``reg_req`` falls.
+       from the second ``core_clk`` edge after ``core_rst_n`` falls, or the
+       third when the pin falls within the setup time of the first. The
+       ``reg_clk`` side is not reset. A request that it has not yet
+       acknowledged is executed once the core has left reset, and an
+       acknowledged request keeps ``reg_ack`` high until ``reg_req`` falls.
    * - ``reg_rst_n`` alone
-     - The ``reg_clk`` side returns to idle, ``reg_ack`` is low, and no request
-       is taken while the reset is active. The core side sees the crossing
-       request fall and lowers its acknowledge. A request that had not been
-       acknowledged on ``reg_ack`` when the reset started has been executed
-       once or not at all. If its ``reg_req`` is still high when the reset
-       ends, it is taken again as a new request and can therefore be executed
-       twice. Traffic, contexts and register values are not affected.
+     - The ``reg_clk`` side returns to idle at the first ``reg_clk`` edge after
+       ``reg_rst_n`` falls (the second when the pin falls within the setup
+       time of the first), ``reg_ack`` is low while ``reg_rst_n`` is low, and
+       no request is taken while the reset is active. The core side sees the crossing
+       request fall and lowers its acknowledge. A request whose ``reg_ack``
+       had not been high at a ``reg_clk`` edge has been executed once or not
+       at all. If its ``reg_req`` is still high when the reset ends, it is
+       taken again as a new request and can therefore be executed twice.
+       Traffic, contexts and register values are not affected.
    * - both together
-     - Both effects apply. The resets may be released in either order. A request
-       taken by the ``reg_clk`` side before the core has left reset waits and is
-       executed afterwards.
+     - Both effects apply. The resets may be released in either order. A
+       request still held when both have ended is taken again as a new
+       request, even one whose ``reg_ack`` had been high, as at power-up. A
+       request taken by the ``reg_clk`` side before the core has left reset
+       waits and is executed afterwards.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -644,7 +667,9 @@ acknowledge of the abandoned one.
 
 The core part of this path is four ``core_clk`` cycles, and the register reset
 takes the same 64-cycle figure as the core reset, so that one rule holds for
-both resets and for both modes.
+both resets and for both modes. The reset register delays the assertion and
+the release of the ``reg_clk`` side's reset by one edge each, so the side sees
+the reset for as long as the pin holds it.
 
 
 Memory BIST
@@ -672,6 +697,9 @@ running, empty queues and an empty output. Jobs already issued therefore drain
 first, and BIST cannot start while ``out_tready`` holds them back. A slow
 context counts as a waiting job until its flush has been read, so a context
 that turns slow at the last beat of a fragment taken before the hold is flushed
+whole first. The slice counts as idle once it has been idle in two consecutive
+cycles. The aging sweep commits nothing from the second of them until the
+contexts are freed, so a flush that the sweep starts while BIST waits is issued
 whole first. The engine then frees every open and slow context, with no flush
 and no event, and runs. Data held by those contexts is lost. A pass is repeated
 while ``ctl_bist_loop`` is high at its end. When the engine stops,

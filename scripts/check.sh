@@ -61,6 +61,8 @@ slice_flow() {
   passed top_views || return
   wait "$synth_pid"
   passed top_synth || return
+  step reset_reach make reset-reach &
+  step reset_reach_fault make reset-reach-fault NUM_THREADS=1 &
   step top_early signoff run signoff/rsu_top.toml -j "$flow_cores" \
     --early build/rsu_top/1_synth.v --out "$out/early_top"
 }
@@ -73,7 +75,7 @@ synth_pid=$!
 slice_flow
 wait
 
-steps="slice_function top_function counter_proof counter_proof_fault slice_place slice_early top_synth top_views top_early"
+steps="slice_function top_function counter_proof counter_proof_fault slice_place slice_early top_synth top_views reset_reach reset_reach_fault top_early"
 passed=0
 failed=0
 for name in $steps; do

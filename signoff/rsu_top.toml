@@ -46,8 +46,8 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 # where synthesis gives them the names of the wires between the two blocks.
 [[crossing]]
 scheme = "synchroniser"
-from = ["cross_request", "cross_ack"]
-reason = "request and acknowledge of the four-phase register-port handshake"
+from = ["cross_request", "cross_ack", "cross_core_rst_n"]
+reason = "request and acknowledge of the four-phase register-port handshake, and the core reset that the register port reads to clear its record of an acknowledge seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -58,7 +58,7 @@ reason = "held stable from before the request rises until after the acknowledge 
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously at the pins and released through a two-stage synchronizer in each domain"
+reason = "asserted asynchronously at the pins and released through a two-stage synchronizer in each domain; each synchronizer's output is the reset of no logic but one register of its own clock, which resets all other logic, so every other register sees the reset change at a clock edge; the register reset synchronizer's output also forces reg_ack low, and one register records reg_ack as the requester sees it"
 
 [power]
 workload = "test=virus"

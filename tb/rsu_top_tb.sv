@@ -16,9 +16,9 @@ module rsu_top_tb;
   localparam int EVENT_DONE = 0;
 
   logic         core_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic         reg_clk = 1'b0;
-  logic         reg_rst_n = 1'b0;
+  logic         reg_rst_n = 1'b1;
   logic [255:0] in_tdata = '0;
   logic [31:0]  in_tkeep = '0;
   logic         in_tlast = 1'b0;
@@ -788,7 +788,7 @@ module rsu_top_tb;
         end
         ack_edge = reg_edge;
       end
-      if (previous_ack && !reg_ack && request_at_edge && reset_edges == 0) begin
+      if (previous_ack && !reg_ack && request_at_edge && reset_edges == 0 && reg_rst_n) begin
         fail("reg_ack fell while reg_req was still high");
       end
       if (reg_ack && !request_at_edge && previous_ack && reset_edges == 0) begin
@@ -803,7 +803,59 @@ module rsu_top_tb;
     end
   end
 
-  // no transfer while the core is in reset
+  // reg_ack low whenever reg_rst_n is low, from time 0
+  // At time 0 the simulator settles reg_ack from the power-up state before it
+  // applies the fall of reg_rst_n, so time 0 is judged once it has settled.
+  realtime reg_reset_fall = -1.0;
+
+  initial begin
+    #(0.001);
+    if (reg_ack && !reg_rst_n) begin
+      fail("reg_ack high at power-up while reg_rst_n is low");
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (!reg_rst_n && $realtime > 0.0) begin
+      fail("reg_ack rose while reg_rst_n is low");
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_fall = $realtime;
+    #(0.001);
+    if (reg_ack && !reg_rst_n) begin
+      fail("reg_ack still high after reg_rst_n fell");
+    end
+  end
+
+  // reg_ack changes only at reg_clk edges, or falls with reg_rst_n
+  // A change between edges is judged a picosecond later, once a fall of
+  // reg_rst_n in the same time step has been recorded whatever the order.
+  task automatic check_ack_between_edges(realtime changed, realtime after_edge, logic value);
+    #(0.001);
+    if (value || reg_reset_fall != changed) begin
+      fail($sformatf("reg_ack changed to %b %0.3f ns after a reg_clk edge, not with a fall of reg_rst_n",
+                     value, after_edge));
+    end
+  endtask
+
+  always @(reg_ack) begin
+    if ($realtime != last_reg_edge) begin
+      fork
+        check_ack_between_edges($realtime, $realtime - last_reg_edge, reg_ack);
+      join_none
+    end
+  end
+
+  // reg_ack as a requester sees it, sampled at each reg_clk edge
+  logic reg_ack_at_edge = 1'b0;
+
+  always @(posedge reg_clk) begin
+    reg_ack_at_edge <= reg_ack;
+  end
+
+  // ready and valid low from the second core_clk edge of a core reset
   int core_reset_edges = 0;
 
   always @(posedge core_clk) begin
@@ -817,7 +869,7 @@ module rsu_top_tb;
   initial begin
     forever begin
       core_step();
-      if (!core_rst_n && core_reset_edges >= 1) begin
+      if (!core_rst_n && core_reset_edges >= 2) begin
         if (in_tready) begin
           fail($sformatf("in_tready high %0d core_clk edges after core_rst_n fell", core_reset_edges));
         end
@@ -830,13 +882,13 @@ module rsu_top_tb;
 
   // resets, asserted and released away from the clock edges
   task automatic check_ready_after_reset();
-    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
       core_step();
       if (!core_rst_n) begin
         return;
       end
-      if (in_tready !== (edge_count == 3)) begin
-        fail($sformatf("in_tready %b after core_clk edge %0d of the release, expected to rise at edge 3", in_tready, edge_count));
+      if (in_tready !== (edge_count == 4)) begin
+        fail($sformatf("in_tready %b after core_clk edge %0d of the release, expected to rise at edge 4", in_tready, edge_count));
         return;
       end
     end
@@ -2049,6 +2101,108 @@ module rsu_top_tb;
     model_age_limit = final_value;
   endtask
 
+  // A write of AGE_LIMIT with reg_rst_n falling in each ns across its acknowledge, the requester
+  // seeing reg_ack only at reg_clk edges. A request whose reg_ack was never seen is held through
+  // the reset and must be taken again. Once reg_ack is seen, the requester changes reg_wdata and
+  // still holds reg_req through the reset, so a second execution would show in AGE_LIMIT.
+  task automatic reset_across_acknowledge();
+    logic [31:0] value;
+    logic [31:0] changed;
+    logic [31:0] previous;
+    real         fall_ns;
+    longint      take_edge;
+    longint      seen_edge;
+    longint      release_edge;
+    bit          released;
+    int          trials;
+    int          taken_again;
+    int          seen_before;
+    previous = model_age_limit;
+    trials = 38;
+    taken_again = 0;
+    seen_before = 0;
+    for (int step = 0; step < trials; step++) begin
+      value = 32'(random_range(1, 250));
+      if (value == previous) begin
+        value = value ^ 32'h1;
+      end
+      changed = value ^ 32'h80;
+      repeat (4) reg_step();
+
+      // raised a quarter period after an edge, so taken at the next one
+      reg_write = 1'b1;
+      reg_addr = ADDR_AGE_LIMIT;
+      reg_wdata = value;
+      reg_req = 1'b1;
+      take_edge = reg_edge + 1;
+      fall_ns = 0.75 * reg_period_ns + 11.3 + real'(step);
+      seen_edge = -1;
+      release_edge = -1;
+      released = 1'b0;
+      fork
+        begin
+          #(fall_ns);
+          reg_rst_n = 1'b0;
+          #(reset_min_ns());
+          clear_of_edges();
+          reg_rst_n = 1'b1;
+          release_edge = reg_edge;
+          released = 1'b1;
+        end
+        begin
+          forever begin
+            reg_step();
+            if (!released) begin
+              if (reg_ack_at_edge && seen_edge < 0) begin
+                seen_edge = reg_edge;
+                reg_wdata = changed;
+              end
+            end else if (seen_edge >= 0) begin
+              if (reg_ack_at_edge) begin
+                fail($sformatf("reset %0.1f ns after the request was taken: reg_ack seen at edge %0d, yet the held request was taken again",
+                               fall_ns - 0.75 * reg_period_ns, seen_edge - take_edge));
+                break;
+              end
+              if (reg_edge - release_edge >= 12) begin
+                break;
+              end
+            end else if (reg_ack_at_edge) begin
+              taken_again++;
+              if (reg_edge - release_edge > 10) begin
+                fail($sformatf("reset %0.1f ns after the request was taken: reg_ack seen at edge %0d after the release, expected by edge 10",
+                               fall_ns - 0.75 * reg_period_ns, reg_edge - release_edge));
+              end
+              break;
+            end else if (reg_edge - release_edge > 200) begin
+              fail($sformatf("reset %0.1f ns after the request was taken: reg_ack never seen, and none within 200 reg_clk edges after the release",
+                             fall_ns - 0.75 * reg_period_ns));
+              break;
+            end
+          end
+        end
+      join
+      if (seen_edge >= 0) begin
+        seen_before++;
+      end
+
+      reg_req = 1'b0;
+      reg_wdata = random_word();
+      while (reg_ack) begin
+        reg_step();
+      end
+      reg_expect(ADDR_AGE_LIMIT, value, $sformatf("AGE_LIMIT after a reset %0.1f ns after the request was taken, reg_ack %s",
+                                                  fall_ns - 0.75 * reg_period_ns,
+                                                  (seen_edge >= 0) ? "seen" : "not seen"));
+      previous = value;
+    end
+    $display("register reset across the acknowledge: reg_ack seen for %0d of %0d requests, %0d taken again after the reset",
+             seen_before, trials, taken_again);
+    if (taken_again == 0 || seen_before == 0) begin
+      fail("the reset times did not span the acknowledge");
+    end
+    reg_write_word(ADDR_AGE_LIMIT, model_age_limit);
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] status;
@@ -2119,6 +2273,7 @@ module rsu_top_tb;
     for (real reg_offset = 1.1; reg_offset < 60.0; reg_offset = reg_offset + 10.7) begin
       request_across_reset(1, reg_offset, 1'b1, 1'b1, $sformatf("register reset under a held request at %0.2f ns", reg_offset));
     end
+    reset_across_acknowledge();
 
     // both together
     for (real both_offset = -20.0; both_offset < 70.0; both_offset = both_offset + 9.3) begin
@@ -2469,6 +2624,12 @@ module rsu_top_tb;
   // main sequence
   initial begin
     int unsigned seed;
+
+    // The reset pins fall at time 0 rather than starting low, so that the
+    // synchronizers are cleared at once, as by pins held low from power-up.
+    // A simulator sees no edge on a variable that starts low.
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     $timeformat(-9, 2, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("error_limit=%d", error_limit));

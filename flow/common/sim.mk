@@ -4,7 +4,7 @@ SIM_BUILD := build/scan_sim
 SIM_ENV := SLICE_DB=$(abspath $(SIM_SLICE_DB)) TOP_DB=$(abspath $(SIM_TOP_DB)) NUM_THREADS=$(NUM_THREADS)
 
 .PHONY: scan-shift scan-shift-fault scan-shift-enable-fault reset-x reset-x-fault sweep-proof drain-proof counter-proof \
-  counter-proof-fault
+  counter-proof-fault reg-powerup
 
 # the top reads the slice's chain table and netlist
 scan-shift:
@@ -53,6 +53,11 @@ reset-x-fault:
 	test $$(grep '^RESET-X FAIL [a-z_*]* unknown' $(SIM_BUILD)/reset_fault.log | grep -vc ctl_bist_done) -eq 0
 	@echo "reset-x-fault: ctl_bist_done caught"
 
+# a write held on the register port from power-up through both resets, from
+# all zeros, all ones and sixteen random power-up states
+reg-powerup:
+	bash scripts/reg_powerup.sh
+
 # the aging sweep's flush-job test, by induction over the context table and slow path
 sweep-proof:
 	sby -f -d build/sweep_proof tb/sweep_proof.sby
@@ -74,3 +79,46 @@ counter-proof-fault:
 	cat build/counter_proof_fault.log
 	grep -q 'Assert failed in rsu_reg_block: counter_proof.sv' build/counter_proof_fault.log
 	@echo "counter-proof-fault: bit 23 caught"
+
+# reset reach
+# The check reads the netlist of top-synth and the slice views of top-views,
+# and rebuilds neither.
+RESET_REACH_BUILD ?= build/reset_reach
+RESET_REACH_NETLIST ?= $(TOP_BUILD)/1_synth.v
+RESET_REACH_FAULT := $(RESET_REACH_BUILD)/old_wiring
+RESET_REACH_STA := sta -no_init -no_splash -exit scripts/reset_reach.tcl
+
+.PHONY: reset-reach reset-reach-fault
+
+# each reset synchronizer's output feeds one register of its own clock
+reset-reach:
+	mkdir -p $(RESET_REACH_BUILD)
+	NETLIST=$(abspath $(RESET_REACH_NETLIST)) SLICE_VIEWS=$(SLICE_VIEWS) $(RESET_REACH_STA) \
+	  | tee $(RESET_REACH_BUILD)/reach.log
+	test "$$(tail -n 1 $(RESET_REACH_BUILD)/reach.log)" = "RESET-REACH PASS"
+
+# passes only when the check fails on a top whose ingress, egress and
+# register port take the synchronizer outputs themselves
+reset-reach-fault:
+	rm -rf $(RESET_REACH_FAULT)
+	mkdir -p $(RESET_REACH_FAULT)
+	sed -f tests/cases/rsu_top_old_reset_wiring.sed rtl/top/rsu_top.sv > $(RESET_REACH_FAULT)/rsu_top.sv
+	test $$(diff rtl/top/rsu_top.sv $(RESET_REACH_FAULT)/rsu_top.sv | grep -c '^>') -eq 3 || \
+	  { echo "reset-reach-fault: the wiring patch does not apply to rtl/top/rsu_top.sv"; exit 1; }
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(RESET_REACH_FAULT) \
+	  TOP_FILES="$(patsubst rtl/top/rsu_top.sv,$(RESET_REACH_FAULT)/rsu_top.sv,$(TOP_FILES))"
+	if NETLIST=$(abspath $(RESET_REACH_FAULT))/1_synth.v SLICE_VIEWS=$(SLICE_VIEWS) $(RESET_REACH_STA) \
+	  > $(RESET_REACH_FAULT)/reach.log 2>&1; then \
+	  cat $(RESET_REACH_FAULT)/reach.log; echo "reset-reach-fault: the old wiring passed"; exit 1; \
+	fi
+	cat $(RESET_REACH_FAULT)/reach.log
+	! grep -q '^ERROR' $(RESET_REACH_FAULT)/reach.log
+	grep -q '^RESET-REACH FAIL core_rst_n$$' $(RESET_REACH_FAULT)/reach.log
+	grep -q '^RESET-REACH FAIL reg_rst_n$$' $(RESET_REACH_FAULT)/reach.log
+	for register in in_tready out_tvalid 'u_ingress\.u_skid\.' 'u_egress\.u_skid\.' \
+	  cross_request cross_write 'cross_index\[' 'cross_wdata\['; do \
+	  grep -Eq "^  data +$$register" $(RESET_REACH_FAULT)/reach.log || \
+	    { echo "reset-reach-fault: $$register not reached"; exit 1; }; \
+	done
+	grep -Eq '^  port +reg_ack$$' $(RESET_REACH_FAULT)/reach.log
+	@echo "reset-reach-fault: ingress, egress and register port registers caught"

@@ -8,6 +8,7 @@ module rsu_reg_block (
   input  logic [15:0] cross_wdata,
   output logic        cross_ack,
   output logic [31:0] cross_rdata,
+  output logic        cross_core_rst_n,
 
   output logic        age_tick,
   output logic [7:0]  age_limit,
@@ -57,6 +58,11 @@ module rsu_reg_block (
     end else begin
       cross_ack <= request_sync;
     end
+  end
+
+  // the core reset for the register port, low while the core is in reset
+  always_ff @(posedge core_clk) begin
+    cross_core_rst_n <= rst_n;
   end
 
   // read data, held until the next request

@@ -1,6 +1,7 @@
 module rsu_reg_port (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -14,16 +15,22 @@ module rsu_reg_port (
   output logic [5:0]  cross_index,
   output logic [15:0] cross_wdata,
   input  logic        cross_ack,
-  input  logic [31:0] cross_rdata
+  input  logic [31:0] cross_rdata,
+  input  logic        cross_core_rst_n
 );
 
   logic ack_sync;
+  logic core_rst_sync_n;
   logic ack_held;
-  logic armed;
-  logic reset_seen;
-  logic reset_start;
+  logic answered;
   logic capture;
   logic complete;
+
+  // rst_n is the register reset after its synchronizer and one more register,
+  // so it changes only at reg_clk edges, and so does every capture.
+  // rst_async_n is the synchronizer's output, which falls with the pin: it
+  // only forces reg_ack low, so reg_ack is low whenever reg_rst_n is, from
+  // power-up on.
 
   // core acknowledge
   // the synchronizer keeps running in reset, so that a core acknowledge left
@@ -37,27 +44,33 @@ module rsu_reg_port (
     .sync_out (ack_sync)
   );
 
-  // request edge
-  // armed is set by reg_req low and cleared by a capture. At the first edge of
-  // a reset it is set again unless reg_ack had risen, so a request that was
-  // not acknowledged and is still held when the reset ends is taken again.
-  always_ff @(posedge reg_clk) begin
-    reset_seen <= !rst_n;
-  end
+  // core reset, low while the core is in reset
+  rsu_sync #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk      (reg_clk),
+    .rst_n    (1'b1),
+    .async_in (cross_core_rst_n),
+    .sync_out (core_rst_sync_n)
+  );
 
-  assign reset_start = !rst_n && !reset_seen;
-
+  // answered: reg_ack was high at a reg_clk edge for the request still held,
+  // so the requester has seen it and is to lower reg_req. It samples the port
+  // itself, as the requester does, and is kept through a register reset,
+  // blocking a capture until reg_req falls. It is cleared while reg_ack is
+  // low and the core is in reset, so the power-on resets leave it clear
+  // whatever its power-up value.
   always_ff @(posedge reg_clk) begin
     if (!reg_req) begin
-      armed <= 1'b1;
-    end else if (reset_start) begin
-      armed <= !ack_held;
-    end else if (capture) begin
-      armed <= 1'b0;
+      answered <= 1'b0;
+    end else if (reg_ack) begin
+      answered <= 1'b1;
+    end else if (!core_rst_sync_n) begin
+      answered <= 1'b0;
     end
   end
 
-  assign capture  = rst_n && armed && reg_req && !cross_request && !ack_held && !ack_sync;
+  assign capture  = rst_n && reg_req && !answered && !cross_request && !ack_held && !ack_sync;
   assign complete = cross_request && ack_sync;
 
   // handshake
@@ -79,8 +92,7 @@ module rsu_reg_port (
     end
   end
 
-  // the reset synchronizer asserts at once, so reg_ack falls with reg_rst_n
-  assign reg_ack = ack_held && rst_n;
+  assign reg_ack = ack_held && rst_async_n;
 
   // request fields, held while the request crosses
   always_ff @(posedge reg_clk) begin

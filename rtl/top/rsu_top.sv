@@ -44,6 +44,8 @@ module rsu_top (
   logic         core_sync_rst_n;
   logic         reg_sync_rst_n;
   logic         spine_rst_n;
+  logic         port_rst_n;
+  logic         cross_core_rst_n;
 
   logic         ingress_valid;
   logic         ingress_ready;
@@ -116,19 +118,24 @@ module rsu_top (
     .sync_rst_n  (reg_sync_rst_n)
   );
 
-  // the core reset takes one register to the spine and a second, in each
-  // column, to the slices
+  // Each synchronizer's output falls at once with its pin, at any moment of
+  // the cycle, so no logic but one register of its own clock takes it as a
+  // reset: the core reset takes one register to the ingress, egress, spine
+  // and register block and a second, in each column, to the slices, and the
+  // register reset one register to the register port, whose reg_ack alone
+  // also falls with the pin.
   always_ff @(posedge core_clk) begin
     spine_rst_n <= core_sync_rst_n;
   end
 
-  // The ingress and egress take the synchronizer's output itself, a cycle ahead
-  // of the spine, so in_tready and out_tvalid are low from the first edge of a
-  // core reset while both stay register outputs.
+  always_ff @(posedge reg_clk) begin
+    port_rst_n <= reg_sync_rst_n;
+  end
+
   // ingress
   rsu_ingress u_ingress (
     .core_clk   (core_clk),
-    .rst_n      (core_sync_rst_n),
+    .rst_n      (spine_rst_n),
     .scan_en    (scan_en),
     .in_tdata   (in_tdata),
     .in_tkeep   (in_tkeep),
@@ -239,7 +246,7 @@ module rsu_top (
   // egress
   rsu_egress u_egress (
     .core_clk     (core_clk),
-    .rst_n        (core_sync_rst_n),
+    .rst_n        (spine_rst_n),
     .scan_en      (scan_en),
     .packet_valid (drain_valid[4]),
     .packet_ready (drain_ready[4]),
@@ -259,7 +266,8 @@ module rsu_top (
   // register port
   rsu_reg_port u_reg_port (
     .reg_clk       (reg_clk),
-    .rst_n         (reg_sync_rst_n),
+    .rst_n         (port_rst_n),
+    .rst_async_n   (reg_sync_rst_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_index     (reg_addr[7:2]),
@@ -271,7 +279,8 @@ module rsu_top (
     .cross_index   (cross_index),
     .cross_wdata   (cross_wdata),
     .cross_ack     (cross_ack),
-    .cross_rdata   (cross_rdata)
+    .cross_rdata   (cross_rdata),
+    .cross_core_rst_n (cross_core_rst_n)
   );
 
   rsu_reg_block u_reg_block (
@@ -283,6 +292,7 @@ module rsu_top (
     .cross_wdata   (cross_wdata),
     .cross_ack     (cross_ack),
     .cross_rdata   (cross_rdata),
+    .cross_core_rst_n (cross_core_rst_n),
     .age_tick      (age_tick),
     .age_limit     (age_limit),
     .bist_start    (bist_start),
