@@ -48,6 +48,7 @@ top_function() {
 counter_proof() {
   step counter_proof make counter-proof
   step counter_proof_fault make counter-proof-fault
+  step reg_powerup make reg-powerup
 }
 
 # slice flow through placement and the floorplan targets, then the slice's
@@ -75,7 +76,7 @@ synth_pid=$!
 slice_flow
 wait
 
-steps="slice_function top_function counter_proof counter_proof_fault slice_place slice_early top_synth top_views reset_reach reset_reach_fault top_early"
+steps="slice_function top_function counter_proof counter_proof_fault reg_powerup slice_place slice_early top_synth top_views reset_reach reset_reach_fault top_early"
 passed=0
 failed=0
 for name in $steps; do
