@@ -881,3 +881,25 @@ of the sign-off runs, written by ``signoff run --record``.
      - no judged marker
      - SIGNOFF PASS at both levels (slice 28 checks, top 29); the project's own steps did not run in this invocation
      - `signoff-11 <signoff-11.rst>`__
+   * - route-23
+     - ce60699
+     - slice
+     - final: BIST's two-cycle idle check and sweep freeze, from an empty build folder
+     - +10.1 at global route; +3.6 after the ECO (final database, SPEF read afresh)
+     - 0
+     - +0.8 (ECO extraction)
+     - none reported
+     - 0 after 36 passes, 2,779 s at 14 threads
+     - 9,480 registers, 44,665 cells after synthesis; tree 269.8 to 347.3 ps
+     - `route-23 <route-23.rst>`__
+   * - signoff-12
+     - ce60699
+     - slice
+     - ``signoff run --record`` on route-23, and the slice's project scripts
+     - +3.6 (SS)
+     - 0
+     - +0.4 (FF, input port)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 28 checks; utilization 53.14%, SLVT 5.6%, scan shift and reset pass
+     - `signoff-12 <signoff-12.rst>`__

@@ -21,24 +21,24 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-7` | ea18b08 |
-| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-7` | ea18b08 |
-| slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-7` | ea18b08 |
+| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-12` | ce60699 |
+| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-12` | ce60699 |
+| slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-12` | ce60699 |
 | top bench (12 runs), coverage | all pass, 90% | all pass, 99.82% and 99.58% | `ci-1` | fa3b7a5 |
-| mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control | `signoff-7` | ea18b08 |
+| mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control (survivor: `!job_busy` stuck at 1 in the aging sweep's `slow_done`) | `signoff-12` | ce60699 |
 | mutants, top | 85%, 70% in control | 29 of 30 (survivor 21 is caught by `make counter-proof`, which CI runs), 19 of 20 in control | `ci-1` | fa3b7a5 |
-| slice setup and hold, extracted, sign-off | not negative | +10.7 ps at SS, +0.17 ps at FF (an input port's path) | `signoff-7` | ea18b08 |
-| slice clock-pin slew at TT | 60 ps | 46.4 ps | `signoff-7` | ea18b08 |
-| slice data-pin slew (Liberty) | 0.32 ns | 0.3136 ns at FF | `signoff-7` | ea18b08 |
-| slice insertion delay from its pin, at SS | 350 ps (budget 250 ps) | mean 268.2 ps (sign-off); longest clock-tree path 316.5 ps in the slice's view | `signoff-7`, `route-16` | ea18b08 |
-| slice skew, at SS | 80 ps (budget 60 ps) | 76.8 ps (sign-off's clock_skew figure) | `signoff-7` | ea18b08 |
-| hold cells in the slice | under 3,000 | 1,595 | `route-15` | 5534f78 |
-| slice detailed route | no violation | 0 after 49 passes, 4,597 s at 14 threads | `route-15` | 5534f78 |
-| slice static drop, virus power | 0.6% per rail | VDD 0.361%, VSS 0.370% | `signoff-7` | ea18b08 |
-| slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.66 mW | `signoff-7` | ea18b08 |
-| slice utilization (project script) | 54% | 53.12% | `signoff-10` | e334b44 |
-| SLVT share | at most 32% | slice 7.1%, top 4.6% | `signoff-10` | e334b44 |
-| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, in `make signoff`; 29 with the release bars | `signoff-10`, `release-1` | e334b44 |
+| slice setup and hold, extracted, sign-off | not negative | +3.6 ps at SS (a range-table compare path), +0.4 ps at FF (the input port `wr_tkeep[30]`) | `signoff-12` | ce60699 |
+| slice clock-pin slew at TT | 60 ps | 46 ps | `signoff-12` | ce60699 |
+| slice data-pin slew (Liberty) | 0.32 ns | 0.2682 ns at SS, 0.2649 ns at FF | `signoff-12` | ce60699 |
+| slice insertion delay from its pin, at SS | 350 ps (budget 250 ps) | mean 273.0 ps (sign-off); tree stage 269.8 to 347.3 ps | `signoff-12`, `route-23` | ce60699 |
+| slice skew, at SS | 80 ps (budget 60 ps) | 73.0 ps (sign-off's clock_skew figure) | `signoff-12` | ce60699 |
+| hold cells in the slice | under 3,000 | 1,301 inserted (1,274 at the tree stage, 27 at global route) | `route-23` | ce60699 |
+| slice detailed route | no violation | 0 after 36 passes, 2,779 s at 14 threads | `route-23` | ce60699 |
+| slice static drop, virus power | 0.6% per rail | VDD 0.375%, VSS 0.336% | `signoff-12` | ce60699 |
+| slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.55 mW, SRAMs 3.002 to 3.004 mW | `signoff-12` | ce60699 |
+| slice utilization (project script) | 54% | 53.14% | `signoff-12` | ce60699 |
+| SLVT share | at most 32% | slice 5.6% (`signoff-12`, ce60699), top 4.6% (`signoff-10`, e334b44) | `signoff-12`, `signoff-10` | ce60699, e334b44 |
+| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on route-23 (release 1.0: 28, 29 with the release bars) | `signoff-12` | ce60699 |
 | top trunk to the slice pins, at SS | 330 ps | about 345 to 362 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-10` | e334b44 |
 | top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 29.6 ps, mean 572.2 ps | `signoff-10` | e334b44 |
 | top setup and hold, extracted, sign-off | not negative | release: +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF; route-22: +4.6 ps and +4.0 ps | `signoff-10`, `signoff-11` | e334b44, 7c6b167 |
@@ -53,37 +53,33 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 ## Status
 
 Release 1.0 (see [doc/release.rst](doc/release.rst)) is the slice of
-route-15 and the top of route-21, built by the flow of commit e334b44.
+route-15 and the top of route-21, built by the flow of commit e334b44. Its
+RTL has four defects that main has since mended: a register reset in the
+cycle after `reg_ack` rose hung the register port, a request held from
+power-up was never taken from half the power-up states, the reset
+synchronizers' asynchronous assertion reached synchronous logic (a register
+reset could execute a stale BIST start, a core reset could hold `in_tready`
+or `out_tvalid` one cycle more), and an open context aged while BIST waited
+for an idle slice lost its flush. The slice's mend is commit ce60699, the
+top's f1c16f4; the reset timing at the ports changed with them, as the
+interface's Ports around reset gives.
 
-- **Closed:** both levels are signed off on their own. `make signoff`
-  (run signoff-10) gives SIGNOFF PASS at the slice and at the top, and the
-  release runs with `--release` (run release-1) pass at both. Scan shift,
-  reset, the summed IR drop, SLVT share, utilization and SRAM power pass.
-  The hand-off views, integration notes, hot-spot note and virus summary
-  are built from these layouts.
-- **Open:** the design is not signed off as a whole. The flat scripts,
-  which read both levels together, miss insertion from the port (707.6
-  ps, limit 595), skew (84.8 ps in a slice, limit 80; 142.3 ps chip-wide,
-  limit 100), flat setup (-37.7 ps) and flat hold (-0.7 ps), as
-  [signoff/pending](signoff/pending) lists with three attempts each. The
-  top's drain gate copies meet setup by 2.7 ps only, and the slice's
-  scan-enable slew is 0.3136 ns at FF against the 0.29 ns aimed at.
-  signoff-10 took both layouts as built, since every stage stamp matched
-  the committed flow; a rebuild from an empty build folder has not run
-  in one invocation.
-- **In progress:** route-22 is the top rebuilt with its trunk held on M6
-  and M7 at global route (run trunk-1) and its registers aimed at the slice
-  pins plus 289 ps (commit 7c6b167). `make signoff` on it (run signoff-11)
-  gives SIGNOFF PASS at both levels (top: setup +4.6 ps, hold +4.0 ps), but
-  the session ended before the project's own steps ran. The flat script,
-  run by hand on its extraction, reads setup -6.8 ps, insertion 686.1 ps
-  and chip-wide skew 103.8 ps in func at SS, because the west half of the
-  trunk arrives about 9.5 ps after the east (run route-22). A last ECO
-  stage of the top now balances the halves by one RVT swap (commit
-  6bc418f); on route-22 this reads -0.5 ps and 96.2 ps at SS, but 110.9 ps
-  chip-wide at FF. That stage has not been through `make signoff`, so
-  `make` in main rebuilds the top's last two stages, and neither route-22
-  nor the balanced top is a release.
+- **Closed:** the slice of main's RTL is rebuilt (run route-23) and signed
+  off: `signoff run` gives SIGNOFF PASS, 28 checks, setup +3.6 ps and hold
+  +0.4 ps (run signoff-12), and its scan shift, reset, utilization, SLVT
+  and SRAM power scripts pass. Release 1.0's two levels stay signed off on
+  their own (runs signoff-10 and release-1).
+- **Open:** the top of main's RTL is not yet signed off. Its layout, run
+  route-24 on route-23's slice, is described in its record with the stage
+  it reached; the top rows of the table above are still those of release
+  1.0 and route-22, built from the RTL before commit f1c16f4. The design is
+  not signed off as a whole: the flat scripts miss insertion from the port,
+  skew and flat setup, as [signoff/pending](signoff/pending) lists with
+  their attempts on release 1.0 and route-22, and they have not run on
+  route-23 and route-24. The top's drain gate copies met setup by 2.7 ps
+  only on release 1.0. A rebuild from an empty build folder to sign-off
+  has not run in one invocation; route-23 and route-24 did start from an
+  empty folder, stage by stage.
 
 ## Tools and tests
 
@@ -95,10 +91,12 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 The test command is `make check`, which `.ci/run` calls. It runs `signoff
 run --only lock,design,bench,coverage,mutants` at both levels, the counter
-proof and its fault case, the slice flow through detailed placement with the
-floorplan and scan check, and `signoff run --early` on the placed slice and
-the synthesized top, sharing 15 cores among the steps (`CHECK_CORES` sets
-another count).
+proof and its fault case, the power-up bench of the register port (`make
+reg-powerup`), the slice flow through detailed placement with the floorplan
+and scan check, the reset reach check on the synthesized top with its fault
+case (`make reset-reach reset-reach-fault`), and `signoff run --early` on
+the placed slice and the synthesized top, sharing 15 cores among the steps
+(`CHECK_CORES` sets another count).
 
 | target | result |
 |---|---|
@@ -107,7 +105,9 @@ another count).
 | `make signoff` | both levels built, `signoff run` at each, and the project's scripts |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per mode of both levels under `build/handoff/` |
 | `make virus-activity` | sign-off's power and ir on the virus run at both levels, with each level's activity script |
-| `make signoff-faults ir-sum-fault scan-shift-fault scan-shift-enable-fault reset-x-fault counter-proof-fault` | each project script seen failing on a bad input |
+| `make signoff-faults ir-sum-fault scan-shift-fault scan-shift-enable-fault reset-x-fault counter-proof-fault reset-reach-fault` | each project script seen failing on a bad input |
+| `make reg-powerup` | a register request held from power-up, from 18 power-up states (Verilator's random reset) |
+| `make reset-reach` | each reset pin reaches one reset register's data input (and, for `reg_rst_n`, `reg_ack` and the one register that records it) on the synthesized top |
 | `make slice-tree-image slice-final-image top-final-image` | pictures of the slice's clock tree and of the routed layouts |
 
 The folders hold the RTL (`rtl/`), the reference and SRAM models (`model/`),
