@@ -9,9 +9,9 @@ round-robin across the slices. The design is built in ASAP7 for 1.06 GHz:
 the slice `rsu_slice` is hardened once and placed eight times in the top
 `rsu_top`, which holds the dispatch and drain spine and the register block.
 
-![routed slice](runs/pictures/slice_final_route-15.png)
+![routed slice](runs/pictures/slice_final_route-23.png)
 
-The signed-off slice (run `route-15`): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-21` (without its M8 and M9 straps) in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice of main's RTL (run `route-23`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-21` (without its M8 and M9 straps) in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
