@@ -1514,6 +1514,59 @@ module rsu_slice_tb;
     $display("INFO BIST against aging%s", text);
   endtask
 
+  // Seven three-beat ranges turn a context slow while dr_tready is low, and once it has aged the
+  // drain takes one beat every nine cycles. A flush job then ends every 27 cycles, so the gaps
+  // between jobs move by three cycles against the sweep's eight-cycle round and the sweep meets
+  // the context in at least one of them. The context must stay slow until its last job is read.
+  task automatic slow_flush_between_jobs();
+    tb_datagram slow_datagram;
+    int flushes_seen;
+    int pulses;
+    set_limit(1);
+    ready_mode = READY_LOW;
+    slow_datagram = make_datagram(1000);
+    for (int k = 0; k < 7; k++) begin
+      send(piece(slow_datagram, 16 * k, 128 * k + 96), 2);
+    end
+    wait_sent();
+    repeat (3) begin
+      age_tick(40);
+    end
+
+    // single beats until four of the seven flush packets have left
+    flushes_seen = 0;
+    pulses = 0;
+    while (flushes_seen < 4 && pulses < 40) begin
+      ready_mode = READY_ALWAYS;
+      wait_cycles(1);
+      ready_mode = READY_LOW;
+      wait_cycles(8);
+      pulses++;
+      flushes_seen = 0;
+      foreach (matched[i]) begin
+        if (matched[i].kind == PACKET_FLUSH && matched[i].tunnel == slow_datagram.tunnel
+            && matched[i].ident == slow_datagram.ident) begin
+          flushes_seen++;
+        end
+      end
+    end
+    if (flushes_seen < 4) begin
+      error($sformatf("%0d of 7 flush packets left after %0d single beats", flushes_seen, pulses));
+    end
+
+    // a whole datagram of the key is forwarded, not stored and completed
+    send(raw_fragment(slow_datagram.tunnel, slow_datagram.ident, 0, 40, 1'b0), 0);
+    wait_sent();
+    wait_cycles(16);
+    ready_mode = READY_ALWAYS;
+    wait_drained("fragment between the flush jobs of an aged slow context");
+    repeat (2) begin
+      age_tick(40);
+    end
+    wait_drained("slow context aged after its flush jobs");
+    set_limit(0);
+  endtask
+
   task automatic test_aging();
     tb_datagram first;
     tb_datagram second;
@@ -1664,6 +1717,7 @@ module rsu_slice_tb;
     end
     wait_drained("slow contexts aged after their flushes");
     set_limit(0);
+    slow_flush_between_jobs();
 
     // aged flushes under random back-pressure
     opened.delete();
