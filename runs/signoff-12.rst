@@ -57,5 +57,12 @@ The mean clock arrival is 4.8 ps later than route-15's, against the 268 ps
 inside the top's ``SLICE_INSERTION`` of 289 ps, so a top balanced on this
 slice aims its registers about 5 ps early; route-24 keeps 289 ps. Of the
 mutants, the one survivor in control logic is ``!job_busy[sweep_context]``
-stuck at 1 in the aging sweep's ``slow_done`` (``rsu_aging``); no bench run
-catches it, and it is not yet answered by a test.
+stuck at 1 in the aging sweep's ``slow_done`` (``rsu_aging``). It cannot
+change an output, since a slow context whose flushing flag is clear never
+has a flush job running: a miter of the sweep against its mutant, with the
+context table and slow path and free values elsewhere, proved the sweep's
+outputs equal by k-induction (run by hand, not kept in the repository), as
+run function-8 found for the same term. The slice bench's aging run now
+also sweeps a slow context between its flush jobs (commit after ce60699),
+which catches the neighbouring ``!flushing`` term stuck at 1; sign-off's
+mutant check has not run again on that bench.
