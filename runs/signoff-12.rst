@@ -63,6 +63,6 @@ has a flush job running: a miter of the sweep against its mutant, with the
 context table and slow path and free values elsewhere, proved the sweep's
 outputs equal by k-induction (run by hand, not kept in the repository), as
 run function-8 found for the same term. The slice bench's aging run now
-also sweeps a slow context between its flush jobs (commit after ce60699),
+also sweeps a slow context between its flush jobs (commit 9013e6d),
 which catches the neighbouring ``!flushing`` term stuck at 1; sign-off's
 mutant check has not run again on that bench.
