@@ -903,3 +903,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - SIGNOFF PASS, 28 checks; utilization 53.14%, SLVT 5.6%, scan shift and reset pass
      - `signoff-12 <signoff-12.rst>`__
+   * - ci-7
+     - cff6353
+     - both
+     - ``.ci/run`` on a fresh clone, three cores, beside route-24's detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 steps pass in 3,586 s; top mutants 28 of 30 and 19 of 20
+     - `ci-7 <ci-7.rst>`__
