@@ -261,6 +261,8 @@ module rsu_top_tb;
   longint      first_beat_cycle[logic [47:0]];
   longint      flush_first_cycle[logic [47:0]];
   bit          traffic_stop = 1'b0;
+  logic [47:0] loose_key = '1;
+  rsu_packet   loose_packets[$];
 
   // traffic shaping
   int  ingress_gap_percent = 20;
@@ -515,6 +517,10 @@ module rsu_top_tb;
     logic [47:0] key;
     slice = rsu_slice_of_key(got.tunnel, got.ident);
     key = {got.tunnel, got.ident};
+    if (key == loose_key) begin
+      loose_packets.push_back(got);
+      return;
+    end
     if (got.slow && !slow_expected(slice, got)) begin
       return;
     end
@@ -2494,10 +2500,101 @@ module rsu_top_tb;
     check_counters($sformatf("BIST behind a slow turn in slice %0d", slice));
   endtask
 
+  // Context 1 of slice 0 ages while BIST waits for the slice, which out_tready holds busy with a
+  // complete datagram. Its release is set so that the sweep frees the context in the first idle cycle
+  // or in one of the two before it. A sweep that acts before the freeze flushes all three
+  // ranges with one aged event, and a later one leaves the context to BIST with neither, so the check
+  // accepts both and fails a part.
+  task automatic bist_meets_aging(int delay);
+    datagram_item holder;
+    datagram_item aged;
+    datagram_item blocker;
+    rsu_packet    flushes[$];
+    logic [47:0]  key;
+    longint       touched;
+    longint       sweep;
+    int           aged_count;
+    int           match;
+    ingress_gap_percent = 0;
+    ready_mode = 0;
+
+    // the aged datagram takes context 1 behind one that completes
+    holder = new_datagram(0, 64, 2, 1'b0);
+    aged = new_datagram(0, 400, 1, 1'b0);
+    key = {aged.tunnel, aged.ident};
+    send_fragment(holder.fragments[0]);
+    send_fragment(piece(aged, 0, 3, 1'b1));
+    send_fragment(piece(aged, 6, 9, 1'b1));
+    send_fragment(holder.fragments[1]);
+    wait_drained(2000, "context 1 taken");
+    if (slice_models[0].find_key(aged.tunnel, aged.ident, CONTEXT_OPEN) != 1) begin
+      fail("the aged datagram is not in context 1 of slice 0");
+    end
+    reg_write_word(ADDR_AGE_PRESCALE, 0);
+    reg_write_word(ADDR_AGE_LIMIT, 160);
+
+    // last key match, then the blocking datagram
+    ready_mode = 4;
+    send_fragment(piece(aged, 12, 15, 1'b1));
+    blocker = new_datagram(0, 1024, 1, 1'b0);
+    send_fragment(blocker.fragments[0]);
+    wait_ingress_idle();
+    touched = first_beat_cycle[key];
+    slice_models[0].flush(slice_models[0].contexts[1], 1);
+    while (slice_models[0].expected.size() > 0 && slice_models[0].expected[$].kind == PACKET_FLUSH) begin
+      flushes.push_back(slice_models[0].expected.pop_back());
+    end
+    loose_key = key;
+    loose_packets.delete();
+
+    // At prescale 0 and limit 160 the context expires 165 cycles after its key match, and the sweep
+    // reaches context 1 in the bench's cycles 8n + 5. The held datagram leaves slice 0 idle 28 cycles
+    // after out_tready rises.
+    sweep = touched + 165;
+    while (sweep % 8 != 5) begin
+      sweep++;
+    end
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    while (core_cycle < sweep - 27 + delay) begin
+      core_step();
+    end
+    ready_mode = 0;
+    model_bist_drop();
+    wait_bist_done(6000, 32'h0000_00FF, "BIST meeting an aged context");
+    wait_drained(2000, "BIST meeting an aged context");
+
+    // all flush packets with the aged event, or none and no event
+    aged_count = (loose_packets.size() > 0) ? 1 : 0;
+    foreach (loose_packets[i]) begin
+      match = -1;
+      foreach (flushes[f]) begin
+        if (match < 0 && flushes[f].differences(loose_packets[i]) == "") begin
+          match = f;
+        end
+      end
+      if (match < 0) begin
+        fail($sformatf("slice 0 sent %s, not a flush packet of the aged context", loose_packets[i].header()));
+      end else begin
+        flushes.delete(match);
+      end
+    end
+    if (aged_count > 0 && flushes.size() > 0) begin
+      fail($sformatf("slice 0 flushed the aged context in part, %0d packets missing", flushes.size()));
+    end
+    $display("BIST meeting an aged context, release at %0d: %0d flush packets", delay, loose_packets.size());
+    loose_key = '1;
+    slice_models[0].count_aged += aged_count;
+    check_counters("BIST meeting an aged context");
+    reg_write_word(ADDR_AGE_LIMIT, 200);
+    reg_write_word(ADDR_AGE_PRESCALE, 1023);
+  endtask
+
   task automatic run_bist();
     for (int s = 0; s < SLICES; s++) begin
       bist_behind_slow_turn(s);
     end
+    bist_meets_aging(-1);
+    bist_meets_aging(1);
     whole_datagrams(24);
     wait_drained(20000, "traffic after the BIST starts");
     check_counters("traffic after the BIST starts");
