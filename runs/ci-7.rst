@@ -35,6 +35,11 @@ control. The survivors:
 
 Survivor 21 is caught by ``make counter-proof``, which this run passes.
 Survivors 17 and 108 are new to the draw, which changed with the edited
-lines of ``rsu_slice`` and ``rsu_aging``; they still need tests in the top
-bench. The slice bench of commit 9013e6d, which came after this clone, was
+lines of ``rsu_slice`` and ``rsu_aging``. Commit bcfafae, later than this clone, adds
+a case to the top bench's ``bist`` run that fails on survivor 17 (built by
+hand with the term removed in all slices: one of three flush packets left,
+then a BIST miscompare) and passes on the RTL. Survivor 108 is equivalent:
+the drain proof's invariant ``!(forward_owner && head_ready)`` holds with
+the mutant by k-induction (run by hand). Sign-off's mutant check has not run
+again on that bench. The slice bench of commit 9013e6d, which came after this clone, was
 run by design and bench only.
