@@ -903,6 +903,17 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - SIGNOFF PASS, 28 checks; utilization 53.14%, SLVT 5.6%, scan shift and reset pass
      - `signoff-12 <signoff-12.rst>`__
+   * - route-24
+     - f1c16f4
+     - top
+     - detailed route, fourth iteration, when its machine stopped: the register port's reset mends on route-23's slice, ``SLICE_INSERTION`` 289 ps
+     - +10.5 at global route
+     - n/a
+     - -5.6 before the hold rounds, +12.2 after two
+     - n/a
+     - 1,675 violations in the fourth iteration, 40% through
+     - slice clock pins 342.4 to 356.5 ps, registers 612.6 to 656.6 ps (target 639.0 ps)
+     - `route-24 <route-24.rst>`__
    * - ci-7
      - cff6353
      - both
