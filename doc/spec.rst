@@ -913,8 +913,8 @@ of the resistance that the extraction gives. The top's registers hang on taps
 of the column nodes (the ungated registers of the spine and the clock gates,
 on separate taps) and on a tap of the spine node (the registers of the
 channels). Each tap is delayed by LVT buffer stages until its registers
-reach the mean slice pin arrival plus 289 ps at SS: the signed-off slice's
-mean register insertion of 268 ps plus the 21 ps by which the slices'
+reach the mean slice pin arrival plus 294 ps at SS: the signed-off slice's
+mean register insertion of 273 ps plus the 21 ps by which the slices'
 registers arrive later behind the routed pins in the chip's flat timing
 (run scripts-3), so that the top's registers fall inside the slices' window
 of arrivals rather than before it. Every clock gate of the top is copied

@@ -225,8 +225,10 @@ SLICE_TREE_BUILT ?= 1
 # early, set the chip-wide skew. The figure stands here, in ps, as the
 # slice's own mean plus that 21 ps (trial H6 of run route-21);
 # SLICE_INSERTION=view balances to the view's longest path instead. A slice
-# rebuilt with another tree needs its own figure here.
-SLICE_INSERTION ?= 289
+# rebuilt with another tree needs its own figure here: route-23's slice,
+# rebuilt from commit ce60699's RTL, reads a mean of 273.0 ps at sign-off
+# (run signoff-12), so the figure is 294 ps.
+SLICE_INSERTION ?= 294
 $(TOP_BUILD)/%: export FINISH_SETTINGS = $(FLOW_DIR)/top/finish.tcl
 $(TOP_BUILD)/%: export SLICE_TREE_BUILT := $(SLICE_TREE_BUILT)
 $(TOP_BUILD)/%: export SLICE_INSERTION := $(SLICE_INSERTION)
