@@ -925,3 +925,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - 12 of 12 steps pass in 3,586 s; top mutants 28 of 30 and 19 of 20
      - `ci-7 <ci-7.rst>`__
+   * - ci-8
+     - 22c5bbe
+     - both
+     - ``.ci/run`` on a fresh clone, four cores, empty ``HOME``, beside route-25's slice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 steps pass in 3,626 s; top mutants 29 of 30 and 19 of 20
+     - `ci-8 <ci-8.rst>`__

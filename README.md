@@ -24,9 +24,9 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-12` | ce60699 |
 | first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-12` | ce60699 |
 | slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-12` | ce60699 |
-| top bench (12 runs), coverage | all pass, 90% | all pass, 99.82% and 99.58% | `ci-7` | cff6353 |
+| top bench (12 runs), coverage | all pass, 90% | all pass, 99.82% and 99.58% | `ci-8` | 22c5bbe |
 | mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control (survivor: `!job_busy` stuck at 1 in the aging sweep's `slow_done`) | `signoff-12` | ce60699 |
-| mutants, top | 85%, 70% in control | 28 of 30 (survivor 21 is caught by `make counter-proof`, which CI runs; survivor 17, slice 0's idle check without context 1's flushing flag, is caught by the bist run since commit bcfafae), 19 of 20 in control (survivor 108 in slice 7's drain output is equivalent, by the drain proof's invariant) | `ci-7` | cff6353 |
+| mutants, top | 85%, 70% in control | 29 of 30 (survivor 21 is caught by `make counter-proof`, which CI runs), 19 of 20 in control (survivor 108 in slice 7's drain output is equivalent, by the drain proof's invariant) | `ci-8` | 22c5bbe |
 | slice setup and hold, extracted, sign-off | not negative | +3.6 ps at SS (a range-table compare path), +0.4 ps at FF (the input port `wr_tkeep[30]`) | `signoff-12` | ce60699 |
 | slice clock-pin slew at TT | 60 ps | 46 ps | `signoff-12` | ce60699 |
 | slice data-pin slew (Liberty) | 0.32 ns | 0.2682 ns at SS, 0.2649 ns at FF | `signoff-12` | ce60699 |
@@ -48,7 +48,7 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `signoff-10` | e334b44 |
 | flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps; route-22 in func at SS (by hand): 686.1 ps, 103.8 ps, -6.8 ps | `signoff-10`, `scripts-3`, `route-22` | e334b44, 1be9d5b, 7c6b167 |
 | die power, virus run (estimate) | | 572.75 mW | `signoff-10` | e334b44 |
-| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,586 s on three cores beside a detailed route, 12 of 12 (`ci-7`) | `ci-7` | cff6353 |
+| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,626 s on four cores beside a detailed route, 12 of 12, empty `HOME` (`ci-8`) | `ci-8` | 22c5bbe |
 
 ## Status
 
