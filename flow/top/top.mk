@@ -278,8 +278,8 @@ $(TOP_BUILD)/5_1_route_hold.odb: $(TOP_STAMPS)/route_hold | $(TOP_BUILD)/5_1_glo
 	cp $$log $(TOP_LOGS)/5_1_route_hold.log; mv $$in $@
 
 # Detailed route runs at a pinned thread count, since its result depends on
-# it; three cores stay free for the slice's sign-off beside it.
-TOP_ROUTE_THREADS := 12
+# it; one core stays free beside it.
+TOP_ROUTE_THREADS := 14
 $(TOP_BUILD)/5_2_detail_route.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_STAMPS)/detail_route: $(TOP_STAMPS)/route_hold FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/detail_route.tcl,$(TOP_ROUTE_THREADS))
