@@ -5,8 +5,10 @@ The slice was built from synthesis by ``make slice-final NUM_THREADS=8`` on
 commit ce60699's RTL, whose BIST engine takes the slice as idle only after
 two idle cycles in a row and holds the aging sweep from the second until
 its drop. Flow and settings are those of route-15. The build folder was
-empty, so every stage ran. Detailed route ran at its pinned 14 threads,
-beside the testbench work of the same commit at three threads or fewer.
+empty, so every stage ran. Detailed route ran at 8 threads, the count on
+make's command line, which overrides the slice's pin of 14 (route-25, the
+same command, logs ``Using 8 thread(s)``), beside the testbench work of the
+same commit at three threads or fewer.
 
 .. code-block:: text
 

@@ -4,8 +4,9 @@ route-24: the top of main's RTL on route-23's slice, stopped in detailed route
 ``make top-final NUM_THREADS=8`` on commit f1c16f4's RTL (the register
 port's reset mends), on the views of route-23's slice, with the flow of
 route-22 and ``SLICE_INSERTION`` 289 ps. The build folder held only
-route-23's slice, so every top stage ran. Detailed route ran at its pinned
-12 threads, beside continuous integration at three cores (ci-7).
+route-23's slice, so every top stage ran. Detailed route ran at 8
+threads, the count on make's command line, which overrode the pin of 12
+then in the flow, beside continuous integration at three cores (ci-7).
 
 .. code-block:: text
 

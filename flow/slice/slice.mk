@@ -145,7 +145,11 @@ $(SLICE_BUILD)/5_1_global_route.odb: $(SLICE_STAMPS)/global_route | $(SLICE_BUIL
 	@grep -E '^(worst slack|tns)|Total .*overflow|^\[INFO GRT-0096\]' $(SLICE_LOGS)/5_1_global_route.log || true
 
 # Detailed route runs alone at a fixed thread count, since the router's
-# result depends on it.
+# result depends on it. A NUM_THREADS on make's command line overrides this
+# pin: `make slice-final NUM_THREADS=8`, which built routes 23 and 25, routes
+# at 8 threads, although the stage's stamp holds 14. The pin is left so,
+# because correcting it changes the stamp and reroutes the signed-off slice;
+# the slice's next rebuild takes the top's form (override).
 SLICE_ROUTE_THREADS := 14
 $(SLICE_BUILD)/5_2_detail_route.odb: export NUM_THREADS = $(SLICE_ROUTE_THREADS)
 $(SLICE_STAMPS)/detail_route: $(SLICE_STAMPS)/global_route FORCE

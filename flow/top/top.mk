@@ -227,7 +227,9 @@ SLICE_TREE_BUILT ?= 1
 # SLICE_INSERTION=view balances to the view's longest path instead. A slice
 # rebuilt with another tree needs its own figure here: route-23's slice,
 # rebuilt from commit ce60699's RTL, reads a mean of 273.0 ps at sign-off
-# (run signoff-12), so the figure is 294 ps.
+# (run signoff-12), so the figure is 294 ps. Route-25, the same slice rebuilt
+# on another machine, reads 265.9 ps (run signoff-13), which gives 287 ps;
+# route-26, the top on route-25, was built with 294 ps.
 SLICE_INSERTION ?= 294
 $(TOP_BUILD)/%: export FINISH_SETTINGS = $(FLOW_DIR)/top/finish.tcl
 $(TOP_BUILD)/%: export SLICE_TREE_BUILT := $(SLICE_TREE_BUILT)
@@ -278,9 +280,10 @@ $(TOP_BUILD)/5_1_route_hold.odb: $(TOP_STAMPS)/route_hold | $(TOP_BUILD)/5_1_glo
 	cp $$log $(TOP_LOGS)/5_1_route_hold.log; mv $$in $@
 
 # Detailed route runs at a pinned thread count, since its result depends on
-# it; one core stays free beside it.
+# it; one core stays free beside it. The pin overrides a NUM_THREADS given on
+# make's command line.
 TOP_ROUTE_THREADS := 14
-$(TOP_BUILD)/5_2_detail_route.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_2_detail_route.odb: override NUM_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_STAMPS)/detail_route: $(TOP_STAMPS)/route_hold FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/common/detail_route.tcl,$(TOP_ROUTE_THREADS))
 
@@ -307,7 +310,7 @@ $(TOP_BUILD)/5_4_eco_hold.odb: $(TOP_STAMPS)/eco_hold | $(TOP_BUILD)/5_3_eco.odb
 	@$(call openroad_stage,flow/top/eco_hold.tcl,$(TOP_BUILD)/5_3_eco.odb,$@,$(TOP_LOGS)/5_4_eco_hold.log)
 	@grep -E '^(routed|after the repair|no hold|cells added)' $(TOP_LOGS)/5_4_eco_hold.log
 
-$(TOP_BUILD)/5_5_eco_route.odb: export NUM_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_5_eco_route.odb: override NUM_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_STAMPS)/eco_route: $(TOP_STAMPS)/eco_hold FORCE
 	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_route.tcl,$(TOP_ROUTE_THREADS))
 
