@@ -913,11 +913,13 @@ of the resistance that the extraction gives. The top's registers hang on taps
 of the column nodes (the ungated registers of the spine and the clock gates,
 on separate taps) and on a tap of the spine node (the registers of the
 channels). Each tap is delayed by LVT buffer stages until its registers
-reach the mean slice pin arrival plus 294 ps at SS: the signed-off slice's
-mean register insertion of 273 ps plus the 21 ps by which the slices'
-registers arrive later behind the routed pins in the chip's flat timing
-(run scripts-3), so that the top's registers fall inside the slices' window
-of arrivals rather than before it. Every clock gate of the top is copied
+reach the mean slice pin arrival plus 294 ps at SS: a slice mean register
+insertion of 273 ps (the slice of run route-23) plus the 21 ps by which the
+slices' registers arrive later behind the routed pins in the chip's flat
+timing (run scripts-3); the signed-off slice of run route-25 reads 266 ps,
+so the top's registers stand about 7 ps later than that sum. The aim is
+that the top's registers fall inside the slices' window of arrivals rather
+than before it. Every clock gate of the top is copied
 until no copy has more than 32 registers or a spread of more than 40 um on
 either axis, the registers being cut in two along the longer side of their
 spread. Each copy takes the gate's clock, enable and test enable, stands at

@@ -889,7 +889,7 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - +0.8 (ECO extraction)
      - none reported
-     - 0 after 36 passes, 2,779 s at 14 threads
+     - 0 after 36 passes, 2,779 s at 8 threads
      - 9,480 registers, 44,665 cells after synthesis; tree 269.8 to 347.3 ps
      - `route-23 <route-23.rst>`__
    * - signoff-12
@@ -936,3 +936,25 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - 12 of 12 steps pass in 3,626 s; top mutants 29 of 30 and 19 of 20
      - `ci-8 <ci-8.rst>`__
+   * - route-25
+     - 22c5bbe
+     - slice
+     - final: main's slice rebuilt on a new machine from an empty build folder
+     - +11.3 at global route; +4.8 after the ECO
+     - 0
+     - +2.8 after the ECO
+     - none reported
+     - 0 after 41 passes, 4,474 s at 8 threads
+     - tree as route-23 (269.8 to 347.3 ps, 1,274 hold buffers); 41 hold buffers at global route
+     - `route-25 <route-25.rst>`__
+   * - signoff-13
+     - 22c5bbe
+     - slice
+     - ``signoff run --record`` on route-25, and the slice's project scripts
+     - +4.8 (SS)
+     - 0
+     - +2.8 (FF)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 28 checks; mean clock arrival 265.9 ps, skew 69.0 ps; utilization 53.14%, SLVT 5.6%
+     - `signoff-13 <signoff-13.rst>`__

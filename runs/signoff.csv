@@ -3,18 +3,18 @@ rsu_slice,bench_drain_cycles_4k,127
 rsu_slice,bench_first_beat_cycles,12
 rsu_slice,bench_virus_end_ns,3997
 rsu_slice,bench_virus_start_ns,221
-rsu_slice,cell_area_um2,7313.98
+rsu_slice,cell_area_um2,7315.31
 rsu_slice,core_area_um2,35165.6
 rsu_slice,die_area_um2,36804.6
 rsu_slice,excepted_endpoints,0
 rsu_slice,exceptions,2
-rsu_slice,hold_slack_ns,0.000402
+rsu_slice,hold_slack_ns,0.002811
 rsu_slice,period_ns,0.943
-rsu_slice,power_mw,70.5473
-rsu_slice,setup_slack_ns,0.003573
+rsu_slice,power_mw,70.5484
+rsu_slice,setup_slack_ns,0.004824
 rsu_slice,synth_cells,44665
 rsu_slice,timed_endpoints,41342
-rsu_slice,wire_length_um,443093
+rsu_slice,wire_length_um,443472
 rsu_top,bench_drain_cycles_4k,128
 rsu_top,bench_virus_end_ns,5219
 rsu_top,bench_virus_start_ns,1344

@@ -9,9 +9,9 @@ round-robin across the slices. The design is built in ASAP7 for 1.06 GHz:
 the slice `rsu_slice` is hardened once and placed eight times in the top
 `rsu_top`, which holds the dispatch and drain spine and the register block.
 
-![routed slice](runs/pictures/slice_final_route-23.png)
+![routed slice](runs/pictures/slice_final_route-25.png)
 
-The signed-off slice of main's RTL (run `route-23`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-21` (without its M8 and M9 straps) in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice of main's RTL (run `route-25`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-21` (without its M8 and M9 straps) in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
@@ -21,24 +21,24 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-12` | ce60699 |
-| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-12` | ce60699 |
-| slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-12` | ce60699 |
+| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-13` | 22c5bbe |
+| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-13` | 22c5bbe |
+| slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-13` | 22c5bbe |
 | top bench (12 runs), coverage | all pass, 90% | all pass, 99.82% and 99.58% | `ci-8` | 22c5bbe |
-| mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control (survivor: `!job_busy` stuck at 1 in the aging sweep's `slow_done`) | `signoff-12` | ce60699 |
+| mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control (survivor: `!job_busy` stuck at 1 in the aging sweep's `slow_done`, equivalent) | `signoff-13` | 22c5bbe |
 | mutants, top | 85%, 70% in control | 29 of 30 (survivor 21 is caught by `make counter-proof`, which CI runs), 19 of 20 in control (survivor 108 in slice 7's drain output is equivalent, by the drain proof's invariant) | `ci-8` | 22c5bbe |
-| slice setup and hold, extracted, sign-off | not negative | +3.6 ps at SS (a range-table compare path), +0.4 ps at FF (the input port `wr_tkeep[30]`) | `signoff-12` | ce60699 |
-| slice clock-pin slew at TT | 60 ps | 46 ps | `signoff-12` | ce60699 |
-| slice data-pin slew (Liberty) | 0.32 ns | 0.2682 ns at SS, 0.2649 ns at FF | `signoff-12` | ce60699 |
-| slice insertion delay from its pin, at SS | 350 ps (budget 250 ps) | mean 273.0 ps (sign-off); tree stage 269.8 to 347.3 ps | `signoff-12`, `route-23` | ce60699 |
-| slice skew, at SS | 80 ps (budget 60 ps) | 73.0 ps (sign-off's clock_skew figure) | `signoff-12` | ce60699 |
-| hold cells in the slice | under 3,000 | 1,301 inserted (1,274 at the tree stage, 27 at global route) | `route-23` | ce60699 |
-| slice detailed route | no violation | 0 after 36 passes, 2,779 s at 14 threads | `route-23` | ce60699 |
-| slice static drop, virus power | 0.6% per rail | VDD 0.375%, VSS 0.336% | `signoff-12` | ce60699 |
-| slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.55 mW, SRAMs 3.002 to 3.004 mW | `signoff-12` | ce60699 |
-| slice utilization (project script) | 54% | 53.14% | `signoff-12` | ce60699 |
-| SLVT share | at most 32% | slice 5.6% (`signoff-12`, ce60699), top 4.6% (`signoff-10`, e334b44) | `signoff-12`, `signoff-10` | ce60699, e334b44 |
-| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on route-23 (release 1.0: 28, 29 with the release bars) | `signoff-12` | ce60699 |
+| slice setup and hold, extracted, sign-off | not negative | +4.8 ps at SS (`flush_context[0]` to the slow path's `candidate_end[2]`), +2.8 ps at FF (a scan input of the fragment pipe) | `signoff-13` | 22c5bbe |
+| slice clock-pin slew at TT | 60 ps | 44.0 ps | `signoff-13` | 22c5bbe |
+| slice data-pin slew (Liberty) | 0.32 ns | 0.2575 ns at SS, 0.2277 ns at FF | `signoff-13` | 22c5bbe |
+| slice insertion delay from its pin, at SS | 350 ps (budget 250 ps) | mean 265.9 ps (sign-off); tree stage 269.8 to 347.3 ps | `signoff-13`, `route-25` | 22c5bbe |
+| slice skew, at SS | 80 ps (budget 60 ps) | 69.0 ps (sign-off's clock_skew figure) | `signoff-13` | 22c5bbe |
+| hold cells in the slice | under 3,000 | 1,315 inserted (1,274 at the tree stage, 41 at global route) | `route-25` | 22c5bbe |
+| slice detailed route | no violation | 0 after 41 passes, 4,474 s at 8 threads | `route-25` | 22c5bbe |
+| slice static drop, virus power | 0.6% per rail | VDD 0.374%, VSS 0.335% | `signoff-13` | 22c5bbe |
+| slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.55 mW, SRAMs 3.002 to 3.004 mW | `signoff-13` | 22c5bbe |
+| slice utilization (project script) | 54% | 53.14% | `signoff-13` | 22c5bbe |
+| SLVT share | at most 32% | slice 5.6% (`signoff-13`, 22c5bbe), top 4.6% (`signoff-10`, e334b44) | `signoff-13`, `signoff-10` | 22c5bbe, e334b44 |
+| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on route-25 (release 1.0: 28, 29 with the release bars) | `signoff-13` | 22c5bbe |
 | top trunk to the slice pins, at SS | 330 ps | about 345 to 362 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-10` | e334b44 |
 | top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 29.6 ps, mean 572.2 ps | `signoff-10` | e334b44 |
 | top setup and hold, extracted, sign-off | not negative | release: +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF; route-22: +4.6 ps and +4.0 ps | `signoff-10`, `signoff-11` | e334b44, 7c6b167 |
@@ -64,22 +64,27 @@ for an idle slice lost its flush. The slice's mend is commit ce60699, the
 top's f1c16f4; the reset timing at the ports changed with them, as the
 interface's Ports around reset gives.
 
-- **Closed:** the slice of main's RTL is rebuilt (run route-23) and signed
-  off: `signoff run` gives SIGNOFF PASS, 28 checks, setup +3.6 ps and hold
-  +0.4 ps (run signoff-12), and its scan shift, reset, utilization, SLVT
-  and SRAM power scripts pass. Release 1.0's two levels stay signed off on
-  their own (runs signoff-10 and release-1).
-- **Open:** the top of main's RTL is not yet signed off. Its layout, run
-  route-24 on route-23's slice, is described in its record with the stage
-  it reached; the top rows of the table above are still those of release
-  1.0 and route-22, built from the RTL before commit f1c16f4. The design is
-  not signed off as a whole: the flat scripts miss insertion from the port,
-  skew and flat setup, as [signoff/pending](signoff/pending) lists with
-  their attempts on release 1.0 and route-22, and they have not run on
-  route-23 and route-24. The top's drain gate copies met setup by 2.7 ps
-  only on release 1.0. A rebuild from an empty build folder to sign-off
-  has not run in one invocation; route-23 and route-24 did start from an
-  empty folder, stage by stage.
+- **Closed:** the slice of main's RTL is rebuilt on a new machine (run
+  route-25, from an empty build folder) and signed off: `signoff run` gives
+  SIGNOFF PASS, 28 checks, setup +4.8 ps and hold +2.8 ps (run signoff-13),
+  and its scan shift, reset, utilization, SLVT and SRAM power scripts pass.
+  Route-23, the same slice built on the machine before, was signed off as
+  run signoff-12. Release 1.0's two levels stay signed off on their own
+  (runs signoff-10 and release-1).
+- **Open:** the top of main's RTL is not yet signed off. Its layout on
+  route-25's slice is run route-26, described in its record with the stage
+  it reached (route-24, on route-23's slice, ended with its machine in
+  detailed route); the top rows of the table above are still those of
+  release 1.0 and route-22, built from the RTL before commit f1c16f4. The
+  design is not signed off as a whole: the flat scripts miss insertion from
+  the port, skew and flat setup, as [signoff/pending](signoff/pending)
+  lists with their attempts on release 1.0 and route-22, and they have not
+  run on route-25 and route-26. The top's drain gate copies met setup by
+  2.7 ps only on release 1.0. A rebuild from an empty build folder to
+  sign-off has not run in one invocation; route-25 and route-26 started
+  from an empty folder, stage by stage. The slice's detailed route runs at
+  the thread count on make's command line, not at its pin (see the flow's
+  slice makefile).
 
 ## Tools and tests
 
