@@ -11,9 +11,21 @@
 # of each changed net are then applied to a fresh copy of the routed
 # database, which is written out. A top with no hold miss is written
 # unchanged; one with misses is repaired to this stage's margin.
+#
+# Ahead of the hold repair, leaf nets whose routed wire leaves registers
+# over a clock-pin slew bound get a buffer for those registers
+# (clock_leaves.tcl), and the repair then sees the new clock arrivals.
 source $::env(FLOW_DIR)/common/openroad.tcl
 source $::env(SETTINGS)
 source $::env(FINISH_SETTINGS)
+source $::env(FLOW_DIR)/top/clock_leaves.tcl
+
+# Sign-off bounds clock-pin slew at 60 ps at TT. The extraction here is read
+# at SS and FF, and the bound is taken at the larger of the two (route-26's
+# ingress skid leaf u_icg_part5: 100.7 ps here, 98.5 ps in sign-off at TT).
+set eco_leaf_slew 55
+# registers of one new leaf buffer, at most this far apart (Manhattan, um)
+set eco_leaf_reach 15
 
 load_views
 read_db $::env(IN)
@@ -49,18 +61,6 @@ proc routed_copy {} {
   odb::read_db $copy $::env(IN)
   return $copy
 }
-if {$hold >= 0} {
-  puts "no hold miss, written without new cells"
-  odb::write_db [routed_copy] $::env(OUT)
-  exit
-}
-
-# The tree stays as it is, and no cell but the new buffers may move.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-  }
-}
 proc pin_list {net} {
   return [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
@@ -73,6 +73,25 @@ foreach net [$block getNets] {
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+set leaf_buffers [split_slow_leaves $eco_leaf_slew $eco_leaf_reach $leaf_buffer]
+if {$leaf_buffers > 0} {
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  puts [format "after the leaf buffers, on the extraction and placement estimates: worst slack setup SS %.1f ps, hold FF %.1f ps" $setup $hold]
+}
+if {$hold >= 0 && $leaf_buffers == 0} {
+  puts "no hold miss and no slow leaf, written without new cells"
+  odb::write_db [routed_copy] $::env(OUT)
+  exit
+}
+
+# The tree stays as it is, and no cell but the new buffers may move.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
 }
 
 repair_timing -hold -hold_margin $eco_buffer_hold_margin
@@ -116,6 +135,11 @@ foreach copy_inst [$copy_block getInsts] {
   if {[$block findInst [$copy_inst getName]] eq "NULL"} {
     utl::error FLW 63 "the repair removed [$copy_inst getName], which this stage does not carry over"
   }
+}
+# The tree's nets are dont-touch in the routed database (eco.tcl); the mark
+# is lifted while the connections are made and set again from this session.
+foreach copy_net [$copy_block getNets] {
+  $copy_net setDoNotTouch 0
 }
 set touched 0
 foreach net [$block getNets] {
@@ -169,6 +193,12 @@ foreach copy_net [$copy_block getNets] {
 foreach copy_net [$copy_block getNets] {
   if {[llength [$copy_net getITerms]] == 0 && [llength [$copy_net getBTerms]] == 0} {
     odb::dbNet_destroy $copy_net
+  }
+}
+foreach net [$block getNets] {
+  set copy_net [$copy_block findNet [$net getName]]
+  if {$copy_net ne "NULL"} {
+    $copy_net setDoNotTouch [$net isDoNotTouch]
   }
 }
 puts "cells added: $added; cells resized: $resized; nets changed: $touched; nets to route again: $rerouted"

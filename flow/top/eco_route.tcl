@@ -28,10 +28,19 @@ if {[llength $unrouted_nets] == 0} {
 
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
+# A dont-touch net or cell (the tree's, eco.tcl) is freed for the marking
+# alone.
 foreach net $unrouted_nets {
   set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set net_touch [$net isDoNotTouch]
+  set inst_touch [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $net setDoNotTouch $net_touch
+  $inst setDoNotTouch $inst_touch
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_route.rpt
 detailed_route -droute_end_iter $route_iterations -verbose 1 \

@@ -119,4 +119,20 @@ lassign [slacks] setup hold
 puts [format "trunk buffers swapped to RVT: %d (%s)" [llength $kept] [join $kept {, }]]
 puts [format "after the balance: trunk at SS:%s; west minus east %.1f ps" $text $gap]
 puts [format "after the balance: worst slack setup SS %.1f ps, hold FF %.1f ps" $setup $hold]
-write_db $::env(OUT)
+
+# The swaps are applied to a fresh copy of the routed database, since
+# extract_parasitics drops the router's patches from the database that it
+# reads: written from this session, route-26's top lost every patch and
+# sign-off's routing check read 31,846 Min_Area misses on M2.
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(IN)
+set copy_block [[$copy getChip] getBlock]
+foreach name $kept {
+  set copy_inst [$copy_block findInst $name]
+  set master [[[$block findInst $name] getMaster] getName]
+  set touch [$copy_inst isDoNotTouch]
+  $copy_inst setDoNotTouch 0
+  $copy_inst swapMaster [$copy findMaster $master]
+  $copy_inst setDoNotTouch $touch
+}
+odb::write_db $copy $::env(OUT)

@@ -304,7 +304,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco | $(TOP_BUILD)/5_2_detail_route.odb
 # and the changed nets routed again; the router runs at the detailed
 # route's pinned thread count
 $(TOP_STAMPS)/eco_hold: $(TOP_STAMPS)/eco FORCE
-	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_hold.tcl $(TOP_SDC))
+	@$(call content_stamp,$@,$< $(TOP_TCL) flow/top/finish.tcl flow/top/eco_hold.tcl flow/top/clock_leaves.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/5_4_eco_hold.odb: $(TOP_STAMPS)/eco_hold | $(TOP_BUILD)/5_3_eco.odb
 	@$(call openroad_stage,flow/top/eco_hold.tcl,$(TOP_BUILD)/5_3_eco.odb,$@,$(TOP_LOGS)/5_4_eco_hold.log)
