@@ -958,3 +958,36 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - SIGNOFF PASS, 28 checks; mean clock arrival 265.9 ps, skew 69.0 ps; utilization 53.14%, SLVT 5.6%
      - `signoff-13 <signoff-13.rst>`__
+   * - route-26
+     - 3511531
+     - top
+     - final: main's top on route-25's slice, from an empty top build folder
+     - +10.3 at global route; +2.9 after the ECO
+     - 0
+     - +2.2 after the ECO
+     - none reported
+     - 0 after 19 passes, 6,214 s at 14 threads
+     - 1,945 hold buffers at the tree stage, 63 in the hold rounds; registers at a mean of 630.9 ps against 637.9
+     - `route-26 <route-26.rst>`__
+   * - signoff-14
+     - 3511531
+     - top
+     - sign-off's layout checks alone (``--only``) on route-26
+     - +2.9 (SS)
+     - 0
+     - +2.2 (FF)
+     - n/a
+     - n/a
+     - 20 checks pass; routing and lvs fail (patches dropped by the trunk balance), clocks fail (24 pins over 60 ps at TT, 98.5 ps)
+     - `signoff-14 <signoff-14.rst>`__
+   * - signoff-15
+     - 5ebf41e
+     - top
+     - full ``signoff run`` on route-27's first attempt, stopped after seven minutes
+     - n/a
+     - n/a
+     - -5.7 (FF)
+     - n/a
+     - n/a
+     - parasitics fail: 13 new nets without wires; hold misses at 2 endpoints
+     - `signoff-15 <signoff-15.rst>`__

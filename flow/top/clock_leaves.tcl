@@ -10,10 +10,11 @@
 #
 # Here the registers whose clock-pin slew on the extraction is over the
 # bound are grouped by location, and each group gets a buffer of its own at
-# its centre. The new buffer takes its clock from the leaf buffer's own
-# input, so the group stays at the depth of its neighbours; a group below a
-# driver that is not a buffer stays below it. The caller has the routed
-# extraction read for every corner and placement estimates set for the nets
+# its centre, below the leaf buffer. Fed from the leaf buffer's input
+# instead, the new buffers loaded the gate copy, an ICGx1: on route-27's
+# first ECO its output slew rose to 69 ps and its delay by about 15 ps, and
+# sign-off's slack check read hold at -5.7 ps from in_tdata[106] into a
+# register of that gate. The caller has the routed extraction read for every corner and placement estimates set for the nets
 # that change; slew_bound is in ps, reach_um in um. Returns the number of
 # new buffers. The grouping is that of buffer_far_registers
 # (far_registers.tcl) with the slowest register as the seed; it is written
@@ -41,11 +42,9 @@ proc split_slow_leaves {slew_bound reach_um buffer_cell} {
   foreach net_name [lsort [dict keys $slow]] {
     set net [get_nets $net_name]
     set db_net [sta::sta_to_db_net $net]
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[$db_net getFirstOutput] eq "NULL"} {
       utl::error FLW 81 "clock net $net_name has no driver"
     }
-    set leaf [$driver getInst]
     set sinks {}
     foreach item [dict get $slow $net_name] {
       lassign $item slew pin
@@ -83,15 +82,6 @@ proc split_slow_leaves {slew_bound reach_um buffer_cell} {
       set buffer [[[[sta::sta_to_db_pin [lindex $group 0 3]] getNet] getFirstOutput] getInst]
       set new_net [[$buffer findITerm Y] getNet]
       $new_net setSigType CLOCK
-      if {[string match BUF* [[$leaf getMaster] getName]]} {
-        set gate_net [[$leaf findITerm A] getNet]
-        set gate_touch [$gate_net isDoNotTouch]
-        $gate_net setDoNotTouch 0
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $gate_net
-        $gate_net setDoNotTouch $gate_touch
-      }
       $db_net setDoNotTouch $touch
       $new_net setDoNotTouch $touch
       puts [format "leaf %s: %d registers up to %.1f ps to %s at (%.1f %.1f)" $net_name \

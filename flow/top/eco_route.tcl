@@ -10,6 +10,8 @@ source $::env(FINISH_SETTINGS)
 
 load_views
 read_db $::env(IN)
+# the routing layers, as at the global route
+set_parasitic_estimates
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set unrouted_nets {}
@@ -28,21 +30,46 @@ if {[llength $unrouted_nets] == 0} {
 
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
-# A dont-touch net or cell (the tree's, eco.tcl) is freed for the marking
-# alone.
+# Each unrouted net is made again under the same name, with its pins moved
+# over, while the router's incremental mode is open: the router routes the
+# nets that are created in that mode. A net that was only marked by taking a
+# pin off and back on kept its old guides, and a net new to the database got
+# none, so the detailed router left route-27's first nine new leaf nets and
+# four hold buffers' nets without wires. A dont-touch net or cell (the
+# tree's, eco.tcl) is freed while its pins move.
+set unrouted_names {}
 foreach net $unrouted_nets {
-  set iterm [lindex [$net getITerms] 0]
-  set inst [$iterm getInst]
+  set name [$net getName]
+  set type [$net getSigType]
   set net_touch [$net isDoNotTouch]
-  set inst_touch [$inst isDoNotTouch]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  lappend unrouted_names $name
   $net setDoNotTouch 0
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $net setDoNotTouch $net_touch
-  $inst setDoNotTouch $inst_touch
+  set fresh [odb::dbNet_create $block ${name}_eco_route]
+  $fresh setSigType $type
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set inst_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $fresh
+    $inst setDoNotTouch $inst_touch
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  $fresh setDoNotTouch $net_touch
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_route.rpt
+foreach name $unrouted_names {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    utl::error FLW 82 "the global router gave $name no guides"
+  }
+}
 detailed_route -droute_end_iter $route_iterations -verbose 1 \
   -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 8
 
