@@ -991,3 +991,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - n/a
      - parasitics fail: 13 new nets without wires; hold misses at 2 endpoints
      - `signoff-15 <signoff-15.rst>`__
+   * - route-27
+     - 6b5f326
+     - top
+     - final: route-26's detailed route through the mended ECO stages (9 leaf buffers, 3 hold buffers)
+     - +2.8 after the ECO stages
+     - 0
+     - +3.9 after the ECO stages
+     - n/a
+     - ECO route: 0 after 6 passes, 3,187 s at 14 threads
+     - every net routed; 68,959 patches in the DEF
+     - `route-27 <route-27.rst>`__

@@ -51,8 +51,20 @@ new nets guides that way, and none by the pin marking).
 
 .. code-block:: text
 
-   hold ECO                  routed: worst slack setup SS 2.9 ps, hold FF 2.2 ps
+   hold ECO          164 s   routed: worst slack setup SS 2.9 ps, hold FF 2.2 ps
                              9 leaf buffers on the same 5 leaf nets
                              after the leaf buffers: setup 2.9 ps, hold 0.9 ps (placement estimates)
                              after the repair: setup 2.9 ps, hold 5.1 ps; cells added 12, nets changed 20
-SECONDATTEMPT
+   ECO route       3,187 s   14.8 GB peak at 14 threads; 20 nets without wires, every one given guides;
+                             violations by pass: 197 40 34 2 2 0
+   trunk balance     183 s   routed: setup SS 2.8 ps, hold FF 3.8 ps
+                             trunk at SS: columns 323.5, 319.1, 331.9, 331.7 ps (west minus east -10.5 ps)
+                             clock_west to RVT: west minus east 2.7 ps, hold 3.9 ps; kept
+                             clock_east_1 to RVT: west minus east -12.8 ps, hold 1.7 ps; undone
+   final             112 s   GDS written; 68,959 patches in the DEF (3 on route-26)
+
+Every signal and clock net of the final database has wires. The slacks
+above are the flow's, on its own extraction with both corners in one
+session; the sign-off of this top is run signoff-16.
+The picture is `top_final_route-27.png <pictures/top_final_route-27.png>`__
+(without the M8 and M9 straps).
