@@ -1002,3 +1002,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - ECO route: 0 after 6 passes, 3,187 s at 14 threads
      - every net routed; 68,959 patches in the DEF
      - `route-27 <route-27.rst>`__
+   * - signoff-16
+     - 6b5f326
+     - top
+     - ``signoff run --record`` on route-27
+     - +2.8 (SS)
+     - 0
+     - +3.9 (FF)
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 checks; clock-pin slew 48.7 ps at TT; port registers 23.6 ps from their mean; drop 1.42% and 1.55%
+     - `signoff-16 <signoff-16.rst>`__

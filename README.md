@@ -11,7 +11,7 @@ the slice `rsu_slice` is hardened once and placed eight times in the top
 
 ![routed slice](runs/pictures/slice_final_route-25.png)
 
-The signed-off slice of main's RTL (run `route-25`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of run `route-21` (without its M8 and M9 straps) in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice of main's RTL (run `route-25`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of main's RTL, run `route-27` (without its M8 and M9 straps), in [runs/pictures/top_final_route-27.png](runs/pictures/top_final_route-27.png) (release 1.0's, run `route-21`, in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png)), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
@@ -40,14 +40,15 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | SLVT share | at most 32% | slice 5.6% (`signoff-13`, 22c5bbe), top 4.6% (`signoff-10`, e334b44) | `signoff-13`, `signoff-10` | 22c5bbe, e334b44 |
 | full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on route-25 (release 1.0: 28, 29 with the release bars) | `signoff-13` | 22c5bbe |
 | top trunk to the slice pins, at SS | 330 ps | about 345 to 362 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-10` | e334b44 |
-| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 29.6 ps, mean 572.2 ps | `signoff-10` | e334b44 |
-| top setup and hold, extracted, sign-off | not negative | release: +2.7 ps at SS (a drain gate copy's enable), +2.5 ps at FF; route-22: +4.6 ps and +4.0 ps | `signoff-10`, `signoff-11` | e334b44, 7c6b167 |
-| top detailed route | no violation | release: 0 after 12 passes, 11,536 s at 12 threads; route-22: 0 after 33 passes, 7,951 s | `route-21`, `route-22` | 30e7f78, 7c6b167 |
-| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (5 N/A), in `make signoff`; 30 with the release bars; route-22: SIGNOFF PASS, 29 checks | `signoff-10`, `release-1`, `signoff-11` | e334b44, 7c6b167 |
-| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-10` | e334b44 |
+| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 23.6 ps, mean 579.0 ps | `signoff-16` | 6b5f326 |
+| top setup and hold, extracted, sign-off | not negative | +2.8 ps at SS (a dispatch skid gate copy's enable), +3.9 ps at FF (a scan hop) | `signoff-16` | 6b5f326 |
+| top clock-pin slew at TT | 60 ps | 48.7 ps, 0 of 7,594 pins over | `signoff-16` | 6b5f326 |
+| top detailed route | no violation | 0 after 19 passes, 6,214 s at 14 threads (`route-26`); ECO route 0 after 6 passes, 3,187 s (`route-27`) | `route-26`, `route-27` | 3511531, 6b5f326 |
+| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, on route-27 (release 1.0: 29 in `make signoff`, 30 with the release bars) | `signoff-16` | 6b5f326 |
+| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-16` | 6b5f326 |
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `signoff-10` | e334b44 |
 | flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps; route-22 in func at SS (by hand): 686.1 ps, 103.8 ps, -6.8 ps | `signoff-10`, `scripts-3`, `route-22` | e334b44, 1be9d5b, 7c6b167 |
-| die power, virus run (estimate) | | 572.75 mW | `signoff-10` | e334b44 |
+| die power, virus run (estimate) | | 572.04 mW | `signoff-16` | 6b5f326 |
 | continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,626 s on four cores beside a detailed route, 12 of 12, empty `HOME` (`ci-8`) | `ci-8` | 22c5bbe |
 
 ## Status
@@ -64,27 +65,27 @@ for an idle slice lost its flush. The slice's mend is commit ce60699, the
 top's f1c16f4; the reset timing at the ports changed with them, as the
 interface's Ports around reset gives.
 
-- **Closed:** the slice of main's RTL is rebuilt on a new machine (run
-  route-25, from an empty build folder) and signed off: `signoff run` gives
+- **Closed:** both levels of main's RTL are signed off. The slice is
+  rebuilt on a new machine (run route-25, from an empty build folder):
   SIGNOFF PASS, 28 checks, setup +4.8 ps and hold +2.8 ps (run signoff-13),
   and its scan shift, reset, utilization, SLVT and SRAM power scripts pass.
-  Route-23, the same slice built on the machine before, was signed off as
-  run signoff-12. Release 1.0's two levels stay signed off on their own
-  (runs signoff-10 and release-1).
-- **Open:** the top of main's RTL is not yet signed off. Its layout on
-  route-25's slice is run route-26, described in its record with the stage
-  it reached (route-24, on route-23's slice, ended with its machine in
-  detailed route); the top rows of the table above are still those of
-  release 1.0 and route-22, built from the RTL before commit f1c16f4. The
-  design is not signed off as a whole: the flat scripts miss insertion from
-  the port, skew and flat setup, as [signoff/pending](signoff/pending)
-  lists with their attempts on release 1.0 and route-22, and they have not
-  run on route-25 and route-26. The top's drain gate copies met setup by
-  2.7 ps only on release 1.0. A rebuild from an empty build folder to
-  sign-off has not run in one invocation; route-25 and route-26 started
-  from an empty folder, stage by stage. The slice's detailed route runs at
-  the thread count on make's command line, not at its pin (see the flow's
-  slice makefile).
+  The top on that slice is run route-26 (from an empty top build folder),
+  taken through the top's ECO stages again as run route-27: SIGNOFF PASS,
+  29 checks, setup +2.8 ps and hold +3.9 ps, clock-pin slew 48.7 ps at TT
+  (run signoff-16, commit 6b5f326). Release 1.0's two levels stay signed off
+  on their own (runs signoff-10 and release-1).
+- **Open:** the design is not signed off as a whole: the flat scripts miss
+  insertion from the port, skew and flat setup, as
+  [signoff/pending](signoff/pending) lists with their attempts on release
+  1.0 and route-22, and they have not run on route-25 and route-27. The
+  project's scripts at the top (scan shift, the summed drop at 1.25 times
+  virus power, the top's SLVT share) have not run on route-27, so those
+  rows of the table above are still release 1.0's. A rebuild from an empty
+  build folder to sign-off has not run in one invocation; route-25 and
+  route-26 started from an empty folder, stage by stage, and route-27 reran
+  the top's ECO stages on route-26's detailed route. The slice's detailed
+  route runs at the thread count on make's command line, not at its pin
+  (see the flow's slice makefile).
 
 ## Tools and tests
 
