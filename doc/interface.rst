@@ -600,17 +600,17 @@ Ports around reset
        pin and otherwise changes only at ``reg_clk`` edges. A core reset does
        not change it.
    * - ``reg_req``
-     - Not taken while the register reset is active. A request whose
-       ``reg_ack`` had not been high at a ``reg_clk`` edge, and whose
-       ``reg_req`` is still high when the reset ends, is taken again as a new
-       request, so it may be executed twice. A request whose ``reg_ack`` had
-       been high at a ``reg_clk`` edge is not taken again until ``reg_req`` has
-       fallen, unless a core reset comes while its ``reg_ack`` is low (see
-       Concurrent requests). A request raised during the reset, or held from
-       power-up, is taken in the same way as one that was not acknowledged.
-       The ``reg_clk`` side takes it at the fourth ``reg_clk`` edge after the
-       release at the latest, and it is executed once the core has also left
-       reset.
+     - Not taken from the second ``reg_clk`` edge after ``reg_rst_n`` falls
+       until the reset ends. A request whose ``reg_ack`` had not been high at a
+       ``reg_clk`` edge, and whose ``reg_req`` is still high when the reset
+       ends, is taken again as a new request, so it may be executed twice. A
+       request whose ``reg_ack`` had been high at a ``reg_clk`` edge is not
+       taken again until ``reg_req`` has fallen, unless a core reset comes
+       while its ``reg_ack`` is low (see Concurrent requests). A request raised
+       during the reset, or held from power-up, is taken in the same way as one
+       that was not acknowledged. The ``reg_clk`` side takes it at the fourth
+       ``reg_clk`` edge after the release at the latest, and it is executed
+       once the core has also left reset.
 
 
 Concurrent requests

@@ -376,26 +376,27 @@ value or clears a counter. A write executed twice across a core reset is
 therefore harmless. A BIST start executed before the reset is stopped by the
 reset itself.
 
-The ``reg_clk`` side takes the register reset from its reset register, so
-every capture changes at ``reg_clk`` edges only, and the side is cleared from
-the first edge of the reset. ``reg_ack`` falls with ``reg_rst_n``. At each
-edge the side records whether ``reg_ack`` is high for the request still held,
-sampling the port as the requester does. Where ``reg_rst_n`` falls just
-before an edge at which ``reg_ack`` is high, the record can see ``reg_ack``
-low while the requester, behind the longer path of the output, still sees it
-high. Such a request is then taken again if its ``reg_req`` is still high when
-the reset ends. The reverse, which would leave the requester waiting until it
+The ``reg_clk`` side takes the register reset from its reset register, so every
+capture changes at ``reg_clk`` edges only, and the side is cleared from the
+second edge after ``reg_rst_n`` falls. ``reg_ack`` falls with ``reg_rst_n``. At
+each edge the side records whether ``reg_ack`` is high for the request still
+held, sampling the port as the requester does. Where ``reg_rst_n`` falls just
+before an edge at which ``reg_ack`` is high, the record can see ``reg_ack`` low
+while the requester, behind the longer path of the output, still sees it high.
+Such a request is then taken again if its ``reg_req`` is still high when the
+reset ends. The reverse, which would leave the requester waiting until it
 lowers ``reg_req``, needs the requester's clock to lead ``reg_clk`` at the
-record by more than the output path's delay over the record's input path. A request without this record, whose ``reg_req`` is still
-high when the reset ends, is taken again as a new request. The core may have
-executed it before the reset, so it can be executed twice. A repeated write
-leaves the same value, a repeated counter clear also drops the events counted
-between the two executions, and a repeated BIST start runs BIST again if the
-first run has ended. A request with the record is not taken again until
-``reg_req`` has fallen. The record survives a register reset alone. It is
-cleared while ``reg_ack`` is low and the core is in reset, which the side
-reads through a two-flop synchronizer, so the power-on resets leave it clear
-whatever its power-up value.
+record by more than the output path's delay over the record's input path. A
+request without this record, whose ``reg_req`` is still high when the reset
+ends, is taken again as a new request. The core may have executed it before the
+reset, so it can be executed twice. A repeated write leaves the same value, a
+repeated counter clear also drops the events counted between the two
+executions, and a repeated BIST start runs BIST again if the first run has
+ended. A request with the record is not taken again until ``reg_req`` has
+fallen. The record survives a register reset alone. It is cleared while
+``reg_ack`` is low and the core is in reset, which the side reads through a
+two-flop synchronizer, so the power-on resets leave it clear whatever its
+power-up value.
 
 
 Pipeline and latency
@@ -572,11 +573,12 @@ run during either reset.
        acknowledged is executed once the core has left reset, and an
        acknowledged request keeps ``reg_ack`` high until ``reg_req`` falls.
    * - ``reg_rst_n`` alone
-     - The ``reg_clk`` side returns to idle at the first ``reg_clk`` edge after
-       ``reg_rst_n`` falls (the second when the pin falls within the setup
-       time of the first), ``reg_ack`` is low while ``reg_rst_n`` is low, and
-       no request is taken while the reset is active. The core side sees the crossing
-       request fall and lowers its acknowledge. A request whose ``reg_ack``
+     - The ``reg_clk`` side returns to idle at the second ``reg_clk`` edge
+       after ``reg_rst_n`` falls (the third when the pin falls within the
+       setup time of the first), and a request can still be taken at the
+       first. ``reg_ack`` is low while ``reg_rst_n`` is low, and no request is
+       taken from the second edge until the reset ends. The core side sees the
+       crossing request fall and lowers its acknowledge. A request whose ``reg_ack``
        had not been high at a ``reg_clk`` edge has been executed once or not
        at all. If its ``reg_req`` is still high when the reset ends, it is
        taken again as a new request and can therefore be executed twice.
