@@ -545,7 +545,10 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be stable from the rise of
 ``reg_req`` until ``reg_ack`` rises. The requester lowers ``reg_req`` after
 seeing ``reg_ack`` high, and ``reg_ack`` falls at the first edge at which
-``reg_req`` is low.
+``reg_req`` is low. ``reg_ack`` rises only for the request that is held. A
+request whose ``reg_req`` has been low at a ``reg_clk`` edge since it was
+taken, as can happen around a reset, is not acknowledged, although it may be
+executed.
 
 The edge counts below hold at the functional clocks, taking edge 0 as the edge
 that takes the request. At other clock ratios the core part takes longer, and a
@@ -610,7 +613,8 @@ Ports around reset
        during the reset, or held from power-up, is taken in the same way as one
        that was not acknowledged. The ``reg_clk`` side takes it at the fourth
        ``reg_clk`` edge after the release at the latest, and it is executed
-       once the core has also left reset.
+       once the core has also left reset. If its ``reg_req`` falls before it
+       completes, it is not acknowledged.
 
 
 Concurrent requests
@@ -673,24 +677,27 @@ must accept either.
    * - a write to ``AGE_LIMIT`` while the sweep runs
      - The new limit applies from the next context the sweep visits.
    * - a register request across a core reset
-     - A request whose ``reg_ack`` rose before or during the core reset is not
-       executed again. A request whose ``reg_ack`` had not risen is executed
-       after the core reset ends, even if the core had executed it before.
+     - A request whose ``reg_ack`` rose before or during the core reset, and
+       was not cleared by a register reset, is not executed again. A request
+       whose ``reg_ack`` had not risen is executed after the core reset ends,
+       even if the core had executed it before.
    * - a register request across a register reset
      - ``reg_ack`` is low while ``reg_rst_n`` is low. A request whose
-       ``reg_ack`` had not been high at a ``reg_clk`` edge, and whose ``reg_req`` is still high when the reset ends, is taken
-       again as a new request. It may then be executed twice, once before the
-       reset and once after it, and ``reg_ack`` rises for the second
-       execution. Such a request that is withdrawn during the reset is
-       executed once or not at all. A request whose ``reg_ack`` had been high
-       at a ``reg_clk`` edge loses its ``reg_ack`` and is not taken again until
-       ``reg_req`` has fallen.
+       ``reg_ack`` had not been high at a ``reg_clk`` edge, and whose
+       ``reg_req`` is still high when the reset ends, is taken again as a new
+       request. It may then be executed twice, once before the reset and once
+       after it, and ``reg_ack`` rises for the second execution. Such a request
+       that is withdrawn during the reset is executed once or not at all. A
+       request whose ``reg_ack`` had been high at a ``reg_clk`` edge loses its
+       ``reg_ack`` and is not taken again until ``reg_req`` has fallen.
    * - a register request across a register reset and a core reset that
        overlap, or a core reset that follows a register reset while
        ``reg_req`` is still high
-     - The request is taken again as a new request once both resets have
-       ended, even if its ``reg_ack`` had been high, and executed after the
-       core reset. Power-up is such a case.
+     - The request is taken again as a new request once both resets have ended,
+       even if its ``reg_ack`` had been high, and executed after the core
+       reset. It is acknowledged only if its ``reg_req`` is still high when it
+       completes and has not fallen since it was taken. Power-up is such a
+       case.
    * - a BIST start while traffic flows
      - Each slice stops taking beats at the next fragment boundary, which
        stalls the ingress. Packets already queued leave first, and so do all

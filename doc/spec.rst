@@ -357,17 +357,20 @@ prescaler, the BIST controls and status, and the event counters. The register
 port runs on ``reg_clk``, which is asynchronous to ``core_clk``, and a small
 ``reg_clk`` side carries each request across.
 
-The ``reg_clk`` side takes a request, captures its address, direction and
-data, and raises a crossing request that enters the core domain through a
-two-flop synchronizer. The core side executes the synchronized request
-once, raises its acknowledge, holds the read data, and lowers the acknowledge
-when the synchronized request falls. The acknowledge returns through a second
-two-flop synchronizer. On seeing it the ``reg_clk`` side latches the read data,
-raises ``reg_ack`` and withdraws the crossing request at once. ``reg_ack`` then
-stays high until ``reg_req`` falls. No new crossing request starts before the
-returned acknowledge is low.
+The ``reg_clk`` side takes a request, captures its address, direction and data,
+and raises a crossing request that enters the core domain through a two-flop
+synchronizer. The core side executes the synchronized request once, raises its
+acknowledge, holds the read data, and lowers the acknowledge when the
+synchronized request falls. The acknowledge returns through a second two-flop
+synchronizer. On seeing it the ``reg_clk`` side latches the read data and
+withdraws the crossing request at once. It raises ``reg_ack`` only if
+``reg_req`` has been high at every edge since the request was taken, and
+``reg_ack`` then stays high until ``reg_req`` falls. A request that its
+requester has already ended, as can happen around a reset, is therefore not
+acknowledged. No new crossing request starts before the returned acknowledge is
+low.
 
-Because the crossing request is withdrawn when ``reg_ack`` rises, an
+Because the crossing request is withdrawn when the acknowledge returns, an
 acknowledged request is no longer pending in the core domain, and a core reset
 of the minimum length cannot make the core execute it again. A request that has
 not been acknowledged when a core reset ends is still pending and is executed
@@ -585,10 +588,11 @@ run during either reset.
        Traffic, contexts and register values are not affected.
    * - both together
      - Both effects apply. The resets may be released in either order. A
-       request still held when both have ended is taken again as a new
-       request, even one whose ``reg_ack`` had been high, as at power-up. A
-       request taken by the ``reg_clk`` side before the core has left reset
-       waits and is executed afterwards.
+       request still held when both have ended is taken again as a new request,
+       even one whose ``reg_ack`` had been high, as at power-up. A request
+       taken by the ``reg_clk`` side before the core has left reset waits and
+       is executed afterwards. It is acknowledged only if its ``reg_req`` has
+       stayed high since it was taken.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

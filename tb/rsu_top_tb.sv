@@ -754,6 +754,9 @@ module rsu_top_tb;
     longint      ack_edge;
     longint      take_edge;
     longint      resets_at_request;
+    longint      low_edge;
+    bit          held_over_reset;
+    bit          closed_unseen;
     previous_request = 1'b0;
     previous_ack = 1'b0;
     previous_data = '0;
@@ -761,6 +764,9 @@ module rsu_top_tb;
     request_edge = -1;
     ack_edge = -100;
     resets_at_request = 0;
+    low_edge = 0;
+    held_over_reset = 1'b0;
+    closed_unseen = 1'b0;
     forever begin
       @(posedge reg_clk);
       request_at_edge = reg_req;
@@ -769,9 +775,10 @@ module rsu_top_tb;
       if (request_at_edge && !previous_request) begin
         request_edge = reg_edge;
         resets_at_request = core_reset_count;
-        if (!core_rst_n || $realtime - core_release_time < 30.0) begin
+        if (!core_rst_n || $realtime - core_release_time < 30.0 || closed_unseen) begin
           request_edge = -1;
         end
+        closed_unseen = 1'b0;
       end
       if (reset_edges > 0) begin
         request_edge = -1;
@@ -779,10 +786,16 @@ module rsu_top_tb;
       if (reset_edges >= 1 && reg_ack) begin
         fail("reg_ack high while reg_rst_n is low");
       end
+      if (reg_ack && !request_at_edge) begin
+        fail("reg_ack high at the edge after an edge with reg_req low");
+      end
       if (reg_ack && !previous_ack) begin
         reg_ack_rise_time = last_reg_edge;
-        if (!request_at_edge) begin
-          fail("reg_ack rose while reg_req was low");
+
+        // a request is taken at an edge with reg_req high and answered 3 edges later at the earliest
+        if (request_at_edge && reg_edge - low_edge < 4) begin
+          fail($sformatf("reg_ack rose %0d reg_clk edges after an edge with reg_req low, too soon for a request taken since",
+                         reg_edge - low_edge));
         end
 
         // 3 to 5 reg_clk edges from the edge that takes the request, at the functional clocks
@@ -797,11 +810,22 @@ module rsu_top_tb;
       if (previous_ack && !reg_ack && request_at_edge && reset_edges == 0 && reg_rst_n) begin
         fail("reg_ack fell while reg_req was still high");
       end
-      if (reg_ack && !request_at_edge && previous_ack && reset_edges == 0) begin
-        fail("reg_ack still high after an edge with reg_req low");
-      end
       if (previous_ack && reg_ack && reg_rdata !== previous_data) begin
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", previous_data, reg_rdata));
+      end
+      if (!request_at_edge) begin
+        low_edge = reg_edge;
+      end
+
+      // A request held when a reset ends can be taken again, and if it falls before its reg_ack,
+      // the next request waits for that transfer to close. Its take is then not timed.
+      if (reset_edges > 0 || !core_rst_n) begin
+        held_over_reset = request_at_edge;
+      end else if (reg_ack) begin
+        held_over_reset = 1'b0;
+      end else if (!request_at_edge) begin
+        closed_unseen = closed_unseen || held_over_reset;
+        held_over_reset = 1'b0;
       end
       previous_ack = reg_ack;
       previous_request = request_at_edge;
@@ -2209,6 +2233,108 @@ module rsu_top_tb;
     reg_write_word(ADDR_AGE_LIMIT, model_age_limit);
   endtask
 
+  // a write of AGE_LIMIT raised and held until reg_ack is seen at an edge
+  task automatic write_until_seen(logic [31:0] value, string what);
+    int waited;
+    reg_write = 1'b1;
+    reg_addr = ADDR_AGE_LIMIT;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (!reg_ack_at_edge && waited < 100);
+    if (!reg_ack_at_edge) begin
+      fail($sformatf("%s: no reg_ack", what));
+    end
+  endtask
+
+  // A slow requester holds an acknowledged write of AGE_LIMIT through overlapping register and core
+  // resets, which the port may take again. The requester lowers reg_req `fall_edges` edges after the
+  // later release and writes a new value, taking the first reg_ack that it sees as that write's, so
+  // a late acknowledge of the repeated write would lose the new one.
+  task automatic slow_requester_across_both_resets();
+    logic [31:0] value;
+    logic [31:0] next_value;
+    longint      release_edge;
+    int          waited;
+    bit          answered;
+    int          answered_again;
+    int          trials;
+    string       first;
+    string       what;
+    answered_again = 0;
+    trials = 0;
+    for (int order = 0; order < 2; order++) begin
+      for (int fall_edges = 0; fall_edges <= 14; fall_edges++) begin
+        first = (order == 0) ? "register reset" : "core reset";
+        what = $sformatf("reg_req falling %0d edges after both resets, %s released first", fall_edges, first);
+        value = 32'(random_range(1, 199));
+        next_value = 32'(random_range(201, 255));
+        repeat (2) reg_step();
+
+        // write acknowledged, reg_req held
+        write_until_seen(value, {what, ", first write"});
+
+        // both resets in the cycle after the second edge, held the minimum
+        repeat (2) reg_step();
+        #(real'(random_range(0, 50)) / 10.0);
+        clear_of_edges();
+        reg_rst_n = 1'b0;
+        core_reset_assert();
+        #(reset_min_ns());
+        clear_of_edges();
+        if (order == 0) begin
+          reg_rst_n = 1'b1;
+        end else begin
+          core_release();
+        end
+        #(2.0);
+        if (order == 0) begin
+          core_release();
+        end else begin
+          clear_of_edges();
+          reg_rst_n = 1'b1;
+        end
+        release_edge = reg_edge;
+
+        // reg_req falls at the swept edge
+        answered = 1'b0;
+        while (reg_edge < release_edge + fall_edges) begin
+          reg_step();
+          answered = answered || reg_ack_at_edge;
+        end
+        answered_again += answered;
+        reg_req = 1'b0;
+        reg_wdata = random_word();
+        waited = 0;
+        do begin
+          reg_step();
+          waited++;
+        end while (reg_ack_at_edge && waited < 10);
+        if (reg_ack_at_edge) begin
+          fail($sformatf("%s: reg_ack stayed high after reg_req fell", what));
+        end
+
+        // next write, raised once reg_ack is seen low
+        write_until_seen(next_value, {what, ", next write"});
+        reg_req = 1'b0;
+        reg_write = 1'(random_word());
+        reg_addr = 8'(random_word());
+        reg_wdata = random_word();
+        while (reg_ack) begin
+          reg_step();
+        end
+        reg_expect(ADDR_AGE_LIMIT, next_value, $sformatf("%s, AGE_LIMIT after the next write", what));
+        trials++;
+      end
+    end
+    $display("slow requester across both resets: the held write answered again in %0d of %0d trials",
+             answered_again, trials);
+    model_age_limit_set(next_value);
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] status;
@@ -2285,6 +2411,7 @@ module rsu_top_tb;
     for (real both_offset = -20.0; both_offset < 70.0; both_offset = both_offset + 9.3) begin
       request_across_reset(2, both_offset, 1'b1, 1'b1, $sformatf("both resets at %0.2f ns", both_offset));
     end
+    slow_requester_across_both_resets();
 
     // both together in mid-traffic, released in either order
     for (int order = 0; order < 2; order++) begin

@@ -23,6 +23,7 @@ module rsu_reg_port (
   logic core_rst_sync_n;
   logic ack_held;
   logic answered;
+  logic withdrawn;
   logic capture;
   logic complete;
 
@@ -73,6 +74,17 @@ module rsu_reg_port (
   assign capture  = rst_n && reg_req && !answered && !cross_request && !ack_held && !ack_sync;
   assign complete = cross_request && ack_sync;
 
+  // withdrawn: reg_req was low at an edge since the request in flight was
+  // taken, so the requester has ended that request, and its completion is not
+  // acknowledged: a later reg_ack would answer the requester's next request.
+  always_ff @(posedge reg_clk) begin
+    if (capture) begin
+      withdrawn <= 1'b0;
+    end else if (!reg_req) begin
+      withdrawn <= 1'b1;
+    end
+  end
+
   // handshake
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
@@ -84,8 +96,9 @@ module rsu_reg_port (
       end else if (complete) begin
         cross_request <= 1'b0;
       end
+      // acknowledged only while the request that was taken is still held
       if (complete) begin
-        ack_held <= 1'b1;
+        ack_held <= reg_req && !withdrawn;
       end else if (!reg_req) begin
         ack_held <= 1'b0;
       end
