@@ -1013,3 +1013,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - SIGNOFF PASS, 29 checks; clock-pin slew 48.7 ps at TT; port registers 23.6 ps from their mean; drop 1.42% and 1.55%
      - `signoff-16 <signoff-16.rst>`__
+   * - route-28
+     - c84fb3d
+     - top
+     - final: the top of the mended register port on route-25's slice, from synthesis
+     - +10.3 at global route; +5.0 after the ECO
+     - 0
+     - +3.1 after the ECO
+     - none reported
+     - 0 after 42 passes, 6,513 s at 14 threads
+     - 2,096 hold buffers at the tree stage, 0 in the hold round; registers at a mean of 637.0 ps against 639.1; the ECO stages after the ECO changed nothing
+     - `route-28 <route-28.rst>`__
