@@ -1024,3 +1024,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0 after 42 passes, 6,513 s at 14 threads
      - 2,096 hold buffers at the tree stage, 0 in the hold round; registers at a mean of 637.0 ps against 639.1; the ECO stages after the ECO changed nothing
      - `route-28 <route-28.rst>`__
+   * - signoff-17
+     - c84fb3d
+     - both
+     - ``make signoff`` on route-25's slice and route-28's top
+     - +4.1 (SS, top); flat -13.9
+     - 0; flat -19.9
+     - +3.1 (FF, top); flat +2.8
+     - n/a
+     - 0
+     - SIGNOFF PASS at both levels (28 and 29 checks); scan shift, reset, summed drop (1.46% and 1.43% at 1.25 times), SLVT, utilization and SRAM power pass; the flat scripts miss insertion (683.2 ps), chip-wide skew at FF (117.0 ps) and flat setup
+     - `signoff-17 <signoff-17.rst>`__

@@ -18,16 +18,16 @@ rsu_slice,wire_length_um,443472
 rsu_top,bench_drain_cycles_4k,128
 rsu_top,bench_virus_end_ns,5219
 rsu_top,bench_virus_start_ns,1344
-rsu_top,cell_area_um2,5807.04
+rsu_top,cell_area_um2,5756.64
 rsu_top,core_area_um2,335213
 rsu_top,die_area_um2,340489
 rsu_top,excepted_endpoints,1156
 rsu_top,exceptions,8
-rsu_top,hold_slack_ns,0.003862
+rsu_top,hold_slack_ns,0.003073
 rsu_top,max_delays_ns,0.943
 rsu_top,period_ns,0.943
-rsu_top,power_mw,572.039
-rsu_top,setup_slack_ns,0.002787
-rsu_top,synth_cells,27902
-rsu_top,timed_endpoints,37536
-rsu_top,wire_length_um,789035
+rsu_top,power_mw,572.001
+rsu_top,setup_slack_ns,0.004142
+rsu_top,synth_cells,27977
+rsu_top,timed_endpoints,37544
+rsu_top,wire_length_um,750256

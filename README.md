@@ -11,7 +11,7 @@ the slice `rsu_slice` is hardened once and placed eight times in the top
 
 ![routed slice](runs/pictures/slice_final_route-25.png)
 
-The signed-off slice of main's RTL (run `route-25`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of main's RTL, run `route-27` (without its M8 and M9 straps), in [runs/pictures/top_final_route-27.png](runs/pictures/top_final_route-27.png) (release 1.0's, run `route-21`, in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png)), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
+The signed-off slice of main's RTL (run `route-25`; release 1.0's, run `route-15`, is in [runs/pictures/slice_final_route-15.png](runs/pictures/slice_final_route-15.png)): sixteen macros in four lane columns at the north edge, the logic below them and the pins on the south (spine) edge. Its clock tree drawn over its placement is in [runs/pictures/slice_clock_tree_route-15.png](runs/pictures/slice_clock_tree_route-15.png), the routed top of main's RTL, run `route-28` (without its M8 and M9 straps), in [runs/pictures/top_final_route-28.png](runs/pictures/top_final_route-28.png) (release 1.0's, run `route-21`, in [runs/pictures/top_final_route-21.png](runs/pictures/top_final_route-21.png)), and the IR maps at 1.25 times virus power, with the note on each hot spot, in [doc/hot_spots.rst](doc/hot_spots.rst).
 
 ## Targets and results
 
@@ -21,34 +21,34 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-13` | 22c5bbe |
-| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-13` | 22c5bbe |
-| slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-13` | 22c5bbe |
-| top bench (12 runs), coverage | all pass, 90% | all pass, 99.82% and 99.58% | `ci-8` | 22c5bbe |
-| mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control (survivor: `!job_busy` stuck at 1 in the aging sweep's `slow_done`, equivalent) | `signoff-13` | 22c5bbe |
-| mutants, top | 85%, 70% in control | 29 of 30 (survivor 21 is caught by `make counter-proof`, which CI runs), 19 of 20 in control (survivor 108 in slice 7's drain output is equivalent, by the drain proof's invariant) | `ci-8` | 22c5bbe |
-| slice setup and hold, extracted, sign-off | not negative | +4.8 ps at SS (`flush_context[0]` to the slow path's `candidate_end[2]`), +2.8 ps at FF (a scan input of the fragment pipe) | `signoff-13` | 22c5bbe |
-| slice clock-pin slew at TT | 60 ps | 44.0 ps | `signoff-13` | 22c5bbe |
-| slice data-pin slew (Liberty) | 0.32 ns | 0.2575 ns at SS, 0.2277 ns at FF | `signoff-13` | 22c5bbe |
-| slice insertion delay from its pin, at SS | 350 ps (budget 250 ps) | mean 265.9 ps (sign-off); tree stage 269.8 to 347.3 ps | `signoff-13`, `route-25` | 22c5bbe |
-| slice skew, at SS | 80 ps (budget 60 ps) | 69.0 ps (sign-off's clock_skew figure) | `signoff-13` | 22c5bbe |
+| 4 KB drain, slice bench `drain4k` | at most 170 cycles | 127 | `signoff-17` | 22c5bbe |
+| first drain beat after the last fragment beat, slice bench `latency` | at most 12 cycles | 12 | `signoff-17` | 22c5bbe |
+| slice bench (12 runs), coverage of lines and branches | all pass, 90% | all pass, 99.78% and 99.48% | `signoff-17` | 22c5bbe |
+| top bench (12 runs), coverage | all pass, 90% | all pass, 99.82% and 99.58% | `signoff-17` | c84fb3d |
+| mutants, slice | 85%, 70% in control | 30 of 30, 19 of 20 in control (survivor: `!job_busy` stuck at 1 in the aging sweep's `slow_done`, equivalent) | `signoff-17` | 22c5bbe |
+| mutants, top | 85%, 70% in control | 29 of 30 (survivor 21 is caught by `make counter-proof`, which CI runs), 19 of 20 in control (survivor 108 in slice 7's drain output is equivalent, by the drain proof's invariant) | `signoff-17` | c84fb3d |
+| slice setup and hold, extracted, sign-off | not negative | +4.8 ps at SS (`flush_context[0]` to the slow path's `candidate_end[2]`), +2.8 ps at FF (a scan input of the fragment pipe) | `signoff-17` | 22c5bbe |
+| slice clock-pin slew at TT | 60 ps | 44.0 ps | `signoff-17` | 22c5bbe |
+| slice data-pin slew (Liberty) | 0.32 ns | 0.2575 ns at SS, 0.2277 ns at FF | `signoff-17` | 22c5bbe |
+| slice insertion delay from its pin, at SS | 350 ps (budget 250 ps) | mean 265.9 ps (sign-off); tree stage 269.8 to 347.3 ps | `signoff-17`, `route-25` | 22c5bbe |
+| slice skew, at SS | 80 ps (budget 60 ps) | 69.0 ps (sign-off's clock_skew figure) | `signoff-17` | 22c5bbe |
 | hold cells in the slice | under 3,000 | 1,315 inserted (1,274 at the tree stage, 41 at global route) | `route-25` | 22c5bbe |
 | slice detailed route | no violation | 0 after 41 passes, 4,474 s at 8 threads | `route-25` | 22c5bbe |
-| slice static drop, virus power | 0.6% per rail | VDD 0.374%, VSS 0.335% | `signoff-13` | 22c5bbe |
-| slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.55 mW, SRAMs 3.002 to 3.004 mW | `signoff-13` | 22c5bbe |
-| slice utilization (project script) | 54% | 53.14% | `signoff-13` | 22c5bbe |
-| SLVT share | at most 32% | slice 5.6% (`signoff-13`, 22c5bbe), top 4.6% (`signoff-10`, e334b44) | `signoff-13`, `signoff-10` | 22c5bbe, e334b44 |
-| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on route-25 (release 1.0: 28, 29 with the release bars) | `signoff-13` | 22c5bbe |
-| top trunk to the slice pins, at SS | 330 ps | about 345 to 362 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-10` | e334b44 |
-| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 23.6 ps, mean 579.0 ps | `signoff-16` | 6b5f326 |
-| top setup and hold, extracted, sign-off | not negative | +2.8 ps at SS (a dispatch skid gate copy's enable), +3.9 ps at FF (a scan hop) | `signoff-16` | 6b5f326 |
-| top clock-pin slew at TT | 60 ps | 48.7 ps, 0 of 7,594 pins over | `signoff-16` | 6b5f326 |
-| top detailed route | no violation | 0 after 19 passes, 6,214 s at 14 threads (`route-26`); ECO route 0 after 6 passes, 3,187 s (`route-27`) | `route-26`, `route-27` | 3511531, 6b5f326 |
-| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, on route-27 (release 1.0: 29 in `make signoff`, 30 with the release bars) | `signoff-16` | 6b5f326 |
-| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-16` | 6b5f326 |
-| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.45% and 1.44%, clock cells 1.45% and 1.44% | `signoff-10` | e334b44 |
-| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | release: 707.6 ps, 142.3 ps chip-wide (84.8 ps in a slice), setup -37.7 ps, hold -0.7 ps; best, on route-20's top: 691.0 ps, 125.8 ps, -26.2 ps, +1.8 ps; route-22 in func at SS (by hand): 686.1 ps, 103.8 ps, -6.8 ps | `signoff-10`, `scripts-3`, `route-22` | e334b44, 1be9d5b, 7c6b167 |
-| die power, virus run (estimate) | | 572.04 mW | `signoff-16` | 6b5f326 |
+| slice static drop, virus power | 0.6% per rail | VDD 0.374%, VSS 0.335% | `signoff-17` | 22c5bbe |
+| slice power, virus run (estimate) | SRAMs at least 3.0 mW each | 70.55 mW, SRAMs 3.002 to 3.004 mW | `signoff-17` | 22c5bbe |
+| slice utilization (project script) | 54% | 53.14% | `signoff-17` | 22c5bbe |
+| SLVT share | at most 32% | slice 5.6%, top 5.4% | `signoff-17` | 22c5bbe, c84fb3d |
+| full `signoff run`, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on route-25 (release 1.0: 28, 29 with the release bars) | `signoff-17` | 22c5bbe |
+| top trunk to the slice pins, at SS | 330 ps | 330.3 to 349.1 ps extracted (each slice's latest arrival from the port less its latest from its pin, flat script) | `signoff-17` | c84fb3d |
+| top port registers, distance from their mean at SS | 47.15 ps (5% of the period) | 19.7 ps, mean 581.7 ps | `signoff-17` | c84fb3d |
+| top setup and hold, extracted, sign-off | not negative | +4.1 ps at SS (`out_tready` to an egress gate copy's enable), +3.1 ps at FF (a scan hop) | `signoff-17` | c84fb3d |
+| top clock-pin slew at TT | 60 ps | 44.8 ps, 0 of 7,595 pins over | `signoff-17` | c84fb3d |
+| top detailed route | no violation | 0 after 42 passes, 6,513 s at 14 threads; no ECO route needed | `route-28` | c84fb3d |
+| full `signoff run`, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, on route-28 in `make signoff` (release 1.0: 29, 30 with the release bars) | `signoff-17` | c84fb3d |
+| top static drop, each slice as one current | 1.8% per rail | VDD 1.42%, VSS 1.55% (M8 and M9 every 6 um) | `signoff-17` | c84fb3d |
+| summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.46% and 1.43%, clock cells 1.46% and 1.43% | `signoff-17` | c84fb3d |
+| flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | 683.2 ps at SS; 76.6 ps in a slice and 100.0 ps chip-wide at SS, 117.0 ps chip-wide at FF; setup -13.9 ps, hold +2.8 ps (release: 707.6 ps, 142.3 ps, -37.7 ps, -0.7 ps in `signoff-10`) | `signoff-17` | c84fb3d |
+| die power, virus run (estimate) | | 572.00 mW | `signoff-17` | c84fb3d |
 | continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,626 s on four cores beside a detailed route, 12 of 12, empty `HOME` (`ci-8`) | `ci-8` | 22c5bbe |
 
 ## Status
@@ -65,27 +65,25 @@ for an idle slice lost its flush. The slice's mend is commit ce60699, the
 top's f1c16f4; the reset timing at the ports changed with them, as the
 interface's Ports around reset gives.
 
-- **Closed:** both levels of main's RTL are signed off. The slice is
-  rebuilt on a new machine (run route-25, from an empty build folder):
-  SIGNOFF PASS, 28 checks, setup +4.8 ps and hold +2.8 ps (run signoff-13),
-  and its scan shift, reset, utilization, SLVT and SRAM power scripts pass.
-  The top on that slice is run route-26 (from an empty top build folder),
-  taken through the top's ECO stages again as run route-27: SIGNOFF PASS,
-  29 checks, setup +2.8 ps and hold +3.9 ps, clock-pin slew 48.7 ps at TT
-  (run signoff-16, commit 6b5f326). Release 1.0's two levels stay signed off
-  on their own (runs signoff-10 and release-1).
-- **Open:** the design is not signed off as a whole: the flat scripts miss
-  insertion from the port, skew and flat setup, as
-  [signoff/pending](signoff/pending) lists with their attempts on release
-  1.0 and route-22, and they have not run on route-25 and route-27. The
-  project's scripts at the top (scan shift, the summed drop at 1.25 times
-  virus power, the top's SLVT share) have not run on route-27, so those
-  rows of the table above are still release 1.0's. A rebuild from an empty
-  build folder to sign-off has not run in one invocation; route-25 and
-  route-26 started from an empty folder, stage by stage, and route-27 reran
-  the top's ECO stages on route-26's detailed route. The slice's detailed
-  route runs at the thread count on make's command line, not at its pin
-  (see the flow's slice makefile).
+- **Closed:** `make signoff` at commit c84fb3d (run signoff-17) signs off
+  both levels of main's RTL: the slice of route-25 gives SIGNOFF PASS with
+  28 checks (setup +4.8 ps, hold +2.8 ps), and the top of route-28, built
+  from synthesis with the mended register port, SIGNOFF PASS with 29
+  checks (setup +4.1 ps, hold +3.1 ps, clock-pin slew 44.8 ps at TT). Scan
+  shift, the reset check, the summed drop at 1.25 times virus power, the
+  SLVT shares, utilization and SRAM power pass in the same run. Make
+  rebuilt nothing in it, since every stage stamp matched the layouts of
+  route-25 (from an empty build folder) and route-28 (every top stage from
+  synthesis). Release 1.0's
+  two levels stay signed off on their own (runs signoff-10 and release-1).
+- **Open:** the design is not signed off as a whole. In signoff-17 the flat
+  scripts miss insertion from the port (683.2 ps against 595), chip-wide
+  skew at FF (117.0 ps against 100) and flat setup (-13.9 ps at a scan
+  input's port budget), as [signoff/pending](signoff/pending) lists with
+  the earlier attempts. The skew in a slice (76.6 ps) and chip-wide at SS
+  (100.0 ps) are now within their limits. The slice's detailed route runs
+  at the thread count on make's command line, not at its pin (see the
+  flow's slice makefile).
 
 ## Tools and tests
 
