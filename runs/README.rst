@@ -1035,3 +1035,14 @@ of the sign-off runs, written by ``signoff run --record``.
      - 0
      - SIGNOFF PASS at both levels (28 and 29 checks); scan shift, reset, summed drop (1.46% and 1.43% at 1.25 times), SLVT, utilization and SRAM power pass; the flat scripts miss insertion (683.2 ps), chip-wide skew at FF (117.0 ps) and flat setup
      - `signoff-17 <signoff-17.rst>`__
+   * - ci-9
+     - 6971f45
+     - both
+     - ``.ci/run`` on a fresh clone, 15 cores, empty ``HOME``, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 steps pass in 927 s; the mended register port's bench passes
+     - `ci-9 <ci-9.rst>`__

@@ -49,7 +49,7 @@ rest on placement or global-route parasitics or on the abstract SRAM model.
 | summed static drop at 1.25 times virus power | 3% per rail, clock cells 2.5% | 1.46% and 1.43%, clock cells 1.46% and 1.43% | `signoff-17` | c84fb3d |
 | flat insertion, skew, setup and hold across both levels | 595 ps, 100 ps (80 ps in a slice), not negative | 683.2 ps at SS; 76.6 ps in a slice and 100.0 ps chip-wide at SS, 117.0 ps chip-wide at FF; setup -13.9 ps, hold +2.8 ps (release: 707.6 ps, 142.3 ps, -37.7 ps, -0.7 ps in `signoff-10`) | `signoff-17` | c84fb3d |
 | die power, virus run (estimate) | | 572.00 mW | `signoff-17` | c84fb3d |
-| continuous integration, clean clone | about 20 minutes | 952 s on 15 cores, 9 of 9 steps pass (`ci-2`, beb3859); 3,626 s on four cores beside a detailed route, 12 of 12, empty `HOME` (`ci-8`) | `ci-8` | 22c5bbe |
+| continuous integration, clean clone | about 20 minutes | 927 s on 15 cores, 12 of 12 steps pass, empty `HOME` | `ci-9` | 6971f45 |
 
 ## Status
 
