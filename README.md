@@ -74,8 +74,8 @@ interface's Ports around reset gives.
   SLVT shares, utilization and SRAM power pass in the same run. Make
   rebuilt nothing in it, since every stage stamp matched the layouts of
   route-25 (from an empty build folder) and route-28 (every top stage from
-  synthesis). Release 1.0's
-  two levels stay signed off on their own (runs signoff-10 and release-1).
+  synthesis). Release 1.0's two levels stay signed off on their own (runs
+  signoff-10 and release-1).
 - **Open:** the design is not signed off as a whole. In signoff-17 the flat
   scripts miss insertion from the port (683.2 ps against 595), chip-wide
   skew at FF (117.0 ps against 100) and flat setup (-13.9 ps at a scan
